@@ -1,0 +1,306 @@
+Line store specification
+========================
+
+The line store keeps the neighbor data that an HEVC or VVC tile-column
+decoder needs from the CTU row above and from the CTU to its left. It sits in
+the multi-format decoder of an 8K television SoC, in a strip between four
+reconstruction pipes on its north edge and their deblocking and SAO filters
+on its south edge. Each pipe decodes one tile column of up to 2,048 luma
+samples (512 groups of 4 columns), and one partition serves each pipe. The
+top level holds the APB registers and three edge stores that carry each
+tile's right-edge column to the tile on its east, so that the filters can
+cross vertical tile edges while the pipes run up to four CTU rows apart.
+
+What is seen at the ports and registers, with every ordering rule, is in the
+Line store interface document. This page describes how the store is built
+and where its sizes and margins come from.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - hardened
+   * - top
+     - ``line_store``
+     - one
+     - yes, flat top with four hard partitions
+   * - partition
+     - ``tile_column``
+     - ``u_column0`` to ``u_column3``, west to east
+     - yes, one layout used four times, all in R0
+   * - top unit
+     - ``edge_store``
+     - ``u_edge01``, ``u_edge12``, ``u_edge23``
+     - no
+   * - top unit
+     - ``apb_registers``
+     - ``u_registers``
+     - no
+
+Sign-off runs on ``tile_column`` and on ``line_store``. Both have the modes
+``func`` and ``shift``.
+
+Partition
+---------
+
+Above-row banks
+~~~~~~~~~~~~~~~
+
+The eight 256x128 macros are split by group parity, four for even groups and
+four for odd groups, with one word per group at address ``group >> 1``. A
+port that streams groups in order alternates parity, so two ports can stream
+at full rate in opposite phase. Within each parity set the macros are split
+by writer, so that every macro word has one writer and no write needs a
+read-modify-write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - contents
+     - bits
+     - written by
+     - read by
+   * - 0
+     - ``pend[119:0]`` (luma rows 0 to 2)
+     - 120
+     - reconstruction
+     - filter
+   * - 1
+     - ``pend[239:120]`` (luma row 3, chroma)
+     - 120
+     - reconstruction
+     - prediction, filter
+   * - 2
+     - ``meta``
+     - 106
+     - reconstruction
+     - prediction, filter
+   * - 3
+     - ``sao``, ``fctx``
+     - 120
+     - filter
+     - filter
+
+The requirements split the macros by content (four luma, two chroma, two
+metadata). We keep the same macros and capacity but split by writer, because
+a macro with two writers would need bit enables that the macros lack. Every
+sample that prediction reads lies in bank 1, so a prediction read takes two
+macros, a filter read four and a reconstruction write three.
+
+Left column
+~~~~~~~~~~~
+
+The right column of a CTU is kept for the next CTU in two halves, selected
+by the parity of the CTU. A 64x256 macro holds ``pend`` with ``meta[15:0]``,
+a second one holds ``sao`` and ``fctx``, and the 128x64 macro holds
+``meta[79:16]``, each at word ``half * 32 + group``. The remaining
+``meta[105:80]`` lives in a 64 x 26 flip-flop array, because the full 106
+bits would need a second 64-bit word and halve the rate. Every left-column
+access is therefore one cycle on each macro, and the left column moves one
+group a cycle like the above row.
+
+Write queue and pending bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reconstruction writes enter a queue of ``QUEUE_DEPTH`` entries. Filter writes
+enter their own two-entry buffer, so that a reconstruction write that waits
+can never block the filter. Each group has a pending bit for each reader.
+A queue entry waits while either bit of its group is set, and when it stops
+waiting it sets both bits and becomes visible to reads. Visible entries
+retire to the macros oldest first, and writes to one group stay in order.
+Reads are compared with the queue and the filter buffer and take the
+youngest visible write field by field, so a read never has to wait for a
+retirement.
+
+Setting the bits when a write stops waiting, rather than when it retires,
+keeps the reader's token and the data together. A reader can then never see
+the bit of an older row, and a release can never come before the write it
+releases.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - work
+   * - 1
+     - the request is registered next to the port
+   * - 2
+     - pending-bit check, bank arbitration, macro address, compare with
+       the queue and the filter buffer
+   * - 3
+     - macro access, read data registered next to the macro pins
+   * - 4
+     - forwarding and field alignment into the response register
+   * - 5
+     - response valid at the port
+
+The macro's clock-to-output is 218 ps in its typical view, 240 ps with the
+10% derate that a typical-only view gets. Reads go before writes, prediction
+before filter, but a write that has waited eight cycles for a macro takes the
+next slot. With all three ports streaming the banks would need nine accesses
+a cycle against eight, which is why the age rule is there.
+
+Edge traffic
+~~~~~~~~~~~~
+
+A left-column write with ``tile_edge`` goes to the local macros and, through
+a two-entry buffer, to the edge store on the east. An edge fetch from the
+filter copies one group of the oldest complete row of the west edge store
+into the local left-column half that the first CTU of the tile row reads.
+The fetch engine waits until both readers have released the old contents,
+asks the edge store for the group only when it has room for the answer, and
+writes the whole record into the left-column macros as one write. The filter
+then reads the group at the port rate.
+
+Top
+---
+
+Edge stores
+~~~~~~~~~~~
+
+Each ``edge_store`` has one 256x256 macro, holding ``pend`` and the filter's
+part in two words per group, and one 256x128 macro for ``meta``. That is four
+row slots of 32 groups, used as a FIFO of CTU rows. Reconstruction and filter
+writes each fill their own current row, and their ``last`` ends it. A fetch
+reads the oldest row once both sides are complete, and the fetch with
+``last`` frees it. A fetch takes two cycles on the 256x256 macro, so the
+store gives one group every two cycles. This rate is only needed in the
+background, because the fetch copies the row into the partition before the
+filter reads it.
+
+Registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``apb_registers`` is an APB3 slave on ``pclk``. Apply and snapshot commands
+cross to ``clk`` as four-phase request and acknowledge handshakes through
+two-stage synchronizers. Every multi-bit value that crosses is held stable by
+its sender while the receiver loads it under the synchronized handshake.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized in its
+own domain by flip-flops without reset pins. Every flip-flop has a
+synchronous reset or none, so every one can be a scan flop. Each partition
+and each edge store registers the synchronized reset once more before use.
+
+Clocks, scan and clock gating
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - modes
+     - reaches
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - ``func``; 10 ns in ``shift``
+     - partitions, edge stores, the main-domain side of the crossings
+   * - ``pclk``
+     - 10 ns
+     - ``func`` and ``shift``
+     - ``apb_registers`` and its side of the crossings
+
+``clk`` enters at the middle of the north edge and runs as a trunk along the
+north margin to each partition's clock pin and to the edge stores. Each
+partition builds its own tree with its macros' clock pins hung on the
+register tree. Port budgets count from the mean clock arrival at the
+registers, so the insertion delay of a partition does not eat them. Port
+registers are kept within 30 ps of that mean, and the top's own registers are
+balanced to the partitions' insertion delay.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
+wrapper, with the scan enable on their test input. Scan flops replace every
+flip-flop after the floorplan. Chains of at most 500 flops are stitched by
+location after the first global placement, each inside one partition or the
+top, and never mixing ``clk`` and ``pclk``. A partition has 32 chains and the
+top 16 of its own (15 on ``clk`` and 1 on ``pclk``). In ``func`` the scan
+enable is held at 0 by case analysis. In ``shift`` it is free and timed at
+10 ns.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - note
+   * - die
+     - 1,210 x 164
+     - 7.4:1
+   * - west region
+     - 24 wide
+     - APB pins, registers, crossings
+   * - partition
+     - 236 x 152
+     - 53% with 14,709 um\ :sup:`2` of macros
+   * - edge slot
+     - 62 wide
+     - two macros facing a 12 um channel with the store's logic
+   * - channels
+     - 8
+     - partition to its neighbour, at most 12 by requirement
+   * - north and south margins
+     - 6 each
+     - clock trunk, configuration bus, pin access
+
+West to east the strip holds the west region, ``u_column0``, ``u_edge01``,
+``u_column1``, ``u_edge12``, ``u_column2``, ``u_edge23`` and ``u_column3``:
+24 + 8 + 236 + 3 x (8 + 62 + 8 + 236) = 1,210 um. The height is
+6 + 152 + 6 = 164 um.
+
+A partition's macros take 8 x 16.72 x 84 + 2 x 33.25 x 46.8 + 16.72 x 21.6
+= 14,709 um\ :sup:`2`. At 53% of the 35,872 um\ :sup:`2` core that leaves
+about 4,300 um\ :sup:`2` for standard cells. Inside a partition the eight
+256x128 macros stand upright in one row nearer the south edge, as four
+mirrored pairs whose pins face a shared 12 um channel, so 4 x (2 x 16.72 + 12)
+= 181.8 um. Read data is registered in those channels. The left-column
+macros stack at the east end (46.8 + 46.8 + 21.6 = 115.2 um), pins facing
+west. The filter response is assembled in the south band, and the prediction
+response, queue and pending bits sit in the north band. Routing over macros
+uses M5 and M6. Partition pins are on M5 on the north and south edges and on
+M4 and M6 on the east and west edges.
+
+Power
+-----
+
+Partitions use M1 and M2 rails with M5 and M6 straps and have their supply
+pins on M6. The top adds M7 straps, and M8 and M9 for power only, fed at
+points on M9 that model the chip's bump grid, one point per rail every 40 um
+in both directions. Of the 3% static drop, 1.5% is the top's (M9 to the
+partition pins) and 1.5% each partition's, because the drops add. A
+partition's macros draw 8 x 2.5 + 2 x 1.5 + 1.0 = 24 mW and the top's
+3 x (4.0 + 2.5) = 19.5 mW.
+
+Timing budget
+-------------
+
+At 943 ps with 28 ps of setup uncertainty and a 5% late derate, a
+register-to-register path has (943 - 28) / 1.05 = 871 ps of underated
+delay. The paths to watch are the forwarding mux into the 430-bit and
+186-bit response registers at opposite edges, the 512-way pending-bit
+selects, the configuration bus from the west region to ``u_column3`` (about
+1.1 mm, registered at both ends) and the hold of the macros' inputs (50 ps
+at every corner).
+
+Verification
+------------
+
+The ordering rules are model-checked in Murphi (``make model``). The
+top-level testbench checks every port of all four partitions against a
+reference model of the interface, and its workload run measures the port
+rate. Sign-off runs the testbench on RTL and netlists, with coverage and
+mutants.
