@@ -1,0 +1,223 @@
+// APB3 register slave in the pclk domain. Apply and snapshot each run a
+// four-phase handshake with the clk domain: the command raises a request, the
+// synchronized acknowledge loads what came back and lowers the request, and
+// the command stays busy until the acknowledge has fallen. A request is raised
+// only while the acknowledge is low, so a handshake left over from before a
+// pclk reset finishes before a new one starts.
+module apb_registers (
+  input  logic         pclk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic [11:0]  apb_paddr,
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]  apb_pwdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+
+  output logic         apply_request,
+  output logic [4:0]   apply_control,
+  input  logic         apply_acknowledge,
+
+  output logic         snapshot_request,
+  input  logic         snapshot_acknowledge,
+  input  logic [127:0] held_recon_count,
+  input  logic [127:0] held_pred_count,
+  input  logic [127:0] held_filter_count,
+  input  logic [7:0]   held_errors
+);
+
+  localparam logic [31:0] IDENTIFICATION = 32'h4C53_0100;
+
+  localparam int APPLY = 0;
+  localparam int SNAPSHOT = 1;
+
+  // APB access
+  logic pready_q;
+  logic sample;
+  logic write_access;
+
+  assign sample = apb_psel && !(apb_penable && pready_q);
+  assign write_access = apb_psel && apb_penable && apb_pwrite && pready_q;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      pready_q <= 1'b0;
+    end else begin
+      pready_q <= 1'b1;
+    end
+  end
+
+  // CONTROL
+  logic [3:0] control_enable_q;
+  logic       control_clear_q;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      control_enable_q <= 4'hF;
+      control_clear_q <= 1'b0;
+    end else if (write_access && apb_paddr == 12'h004) begin
+      control_enable_q <= apb_pwdata[3:0];
+      control_clear_q <= apb_pwdata[8];
+    end
+  end
+
+  // command handshakes
+  logic [1:0] acknowledge_sync;
+  logic [1:0] command_start;
+  logic [1:0] acknowledge_seen;
+  logic [1:0] busy_q;
+  logic [1:0] request_q;
+  logic [1:0] acknowledged_q;
+
+  synchronizer u_apply_acknowledge_sync (
+    .clk (pclk),
+    .d   (apply_acknowledge),
+    .q   (acknowledge_sync[APPLY])
+  );
+
+  synchronizer u_snapshot_acknowledge_sync (
+    .clk (pclk),
+    .d   (snapshot_acknowledge),
+    .q   (acknowledge_sync[SNAPSHOT])
+  );
+
+  assign command_start = (write_access && apb_paddr == 12'h008) ? apb_pwdata[1:0] & ~busy_q : 2'b00;
+  assign acknowledge_seen = request_q & acknowledge_sync;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      busy_q <= 2'b00;
+      request_q <= 2'b00;
+      acknowledged_q <= 2'b00;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (command_start[i]) begin
+          busy_q[i] <= 1'b1;
+        end else if (acknowledged_q[i] && !acknowledge_sync[i]) begin
+          busy_q[i] <= 1'b0;
+        end
+
+        if (busy_q[i] && !request_q[i] && !acknowledged_q[i] && !acknowledge_sync[i]) begin
+          request_q[i] <= 1'b1;
+        end else if (acknowledge_seen[i]) begin
+          request_q[i] <= 1'b0;
+        end
+
+        if (acknowledge_seen[i]) begin
+          acknowledged_q[i] <= 1'b1;
+        end else if (!acknowledge_sync[i]) begin
+          acknowledged_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // CONTROL held for the clk side while the apply is busy
+  logic [4:0] apply_control_q;
+
+  always_ff @(posedge pclk) begin
+    if (command_start[APPLY]) begin
+      apply_control_q <= {control_clear_q, control_enable_q};
+    end
+  end
+
+  // applied column enable, as of the last apply that completed
+  logic [3:0] applied_enable_q;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      applied_enable_q <= 4'h0;
+    end else if (acknowledge_seen[APPLY]) begin
+      applied_enable_q <= apply_control_q[3:0];
+    end
+  end
+
+  // snapshot registers
+  logic [127:0] recon_count_q;
+  logic [127:0] pred_count_q;
+  logic [127:0] filter_count_q;
+  logic [7:0]   errors_q;
+  logic         snapshot_clk;
+
+  clock_gate u_snapshot_gate (
+    .clk       (pclk),
+    .enable    (acknowledge_seen[SNAPSHOT] || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    if (!rst_n) begin
+      recon_count_q <= '0;
+      pred_count_q <= '0;
+      filter_count_q <= '0;
+      errors_q <= '0;
+    end else begin
+      recon_count_q <= held_recon_count;
+      pred_count_q <= held_pred_count;
+      filter_count_q <= held_filter_count;
+      errors_q <= held_errors;
+    end
+  end
+
+  // read decode
+  logic [31:0] read_value;
+  logic        decoded;
+  logic [1:0]  column;
+
+  assign column = apb_paddr[5:4];
+
+  always_comb begin
+    read_value = '0;
+    decoded = 1'b1;
+    if (apb_paddr[11:8] == 4'h0) begin
+      case (apb_paddr[7:0])
+        8'h00: read_value = IDENTIFICATION;
+        8'h04: read_value = {23'b0, control_clear_q, 4'b0, control_enable_q};
+        8'h08: read_value = '0;
+        8'h0C: read_value = {24'b0, applied_enable_q, 2'b0, busy_q[SNAPSHOT], busy_q[APPLY]};
+        8'h10: read_value = {24'b0, errors_q};
+        default: decoded = 1'b0;
+      endcase
+    end else if (apb_paddr[11:6] == 6'b000100 && apb_paddr[1:0] == 2'b00) begin
+      case (apb_paddr[3:2])
+        2'd0: read_value = recon_count_q[column*32 +: 32];
+        2'd1: read_value = pred_count_q[column*32 +: 32];
+        2'd2: read_value = filter_count_q[column*32 +: 32];
+        default: decoded = 1'b0;
+      endcase
+    end else begin
+      decoded = 1'b0;
+    end
+  end
+
+  // response registers, loaded before the access phase
+  logic [31:0] prdata_q;
+  logic        pslverr_q;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      prdata_q <= '0;
+      pslverr_q <= 1'b0;
+    end else begin
+      if (sample) begin
+        prdata_q <= read_value;
+      end
+      pslverr_q <= sample && !decoded;
+    end
+  end
+
+  assign apb_prdata = prdata_q;
+  assign apb_pready = pready_q;
+  assign apb_pslverr = pslverr_q;
+  assign apply_request = request_q[APPLY];
+  assign apply_control = apply_control_q;
+  assign snapshot_request = request_q[SNAPSHOT];
+
+endmodule
