@@ -542,7 +542,7 @@ The registers are an APB3 slave on ``pclk``. Accesses have no wait state
    * - 0x00C
      - ``STATUS``
      - RO
-     - 0 apply busy, 1 snapshot busy, 7:4 applied column enable
+     - 0 apply busy, 1 snapshot busy, 7:4 column enable of the last apply completed since the APB reset (0 before the first)
      - 0
    * - 0x010
      - ``ERRORS``
@@ -585,8 +585,10 @@ Resets
 
 ``rst_n`` resets the main domain: every queue, buffer, pending bit, counter,
 error bit and edge-store row, and the applied ``CONTROL`` (to its reset
-value). While it is low and for a few cycles after it rises, every ready of
-the main domain is low and every response valid is low. A request presented
+value). It takes effect at most 4 cycles after ``rst_n`` falls, because it is
+synchronized and registered on its way across the strip; a transfer in those
+cycles may be lost. From then until a few cycles after ``rst_n`` rises, every
+ready of the main domain is low and every response valid is low. A request presented
 in the first cycle after ``rst_n`` rises is accepted once ready rises and is
 executed as in any other cycle. Macro contents are not cleared.
 
