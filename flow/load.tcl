@@ -1,0 +1,37 @@
+# Session set-up shared by the stages: technology, design, libraries and constraints
+
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set flow_dir [file dirname [file normalize [info script]]]
+source $::env(TECH_TCL)
+source [file join $flow_dir $level settings.tcl]
+source [file join $flow_dir checks.tcl]
+set_thread_count $::env(THREADS)
+
+# Design and timing corners
+if {[info exists ::env(NETLIST)]} {
+  foreach lef [concat $::tech_lefs $::macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+}
+define_corners ss ff
+foreach lib [concat $::libs_ss [dict get $block_libs ss]] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::libs_ff [dict get $block_libs ff]] {
+  read_liberty -corner ff $lib
+}
+if {[info exists ::env(NETLIST)]} {
+  read_verilog $::env(NETLIST)
+  link_design $level
+} else {
+  read_db $::env(DATABASE)
+}
+set block [ord::get_db_block]
+
+# Constraints: the functional clocks and budgets with scan_en left free, so
+# that repair also sees the hold of the shift paths
+set ::sdc_mode merged
+read_checked_sdc $::env(SDC)
+source $::rc_file
+set_dont_use $::dont_use

@@ -1,0 +1,27 @@
+# Stage 3: placement with scan chains, repair and legalization
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join $flow_dir scan.tcl]
+set start [clock seconds]
+
+global_placement -timing_driven -density $place_density
+scan_stitch $scan_chains $async_inputs $scan_chain_limit
+global_placement -timing_driven -incremental -density $place_density
+
+# The enable reaches every scan flop and clock gate, and its case analysis
+# would keep it from being buffered.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+improve_placement
+check_placement
+check_macros $macro_orientations
+
+estimate_parasitics -placement
+source [file join $flow_dir report.tcl]
+report_stage place [expr {[clock seconds] - $start}]
+
+write_db $build/3_place.odb
+write_def $build/placed.def
+write_verilog $build/placed.v

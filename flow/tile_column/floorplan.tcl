@@ -1,0 +1,87 @@
+# Macro and pin placement of tile_column
+
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+foreach {master count} {fakeram_256x128 8 fakeram7_64x256 2 fakeram7_128x64 1} {
+  if {[llength [macros_of $block $master]] != $count} {
+    error "tile_column needs $count $master, the netlist has [llength [macros_of $block $master]]"
+  }
+}
+
+proc micron {value} {
+  return [[ord::get_db_block] micronsToDbu $value]
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+
+# Above-row banks: four mirrored pairs, pins facing a shared channel.
+# Pairs stand back to back, so only the channels hold logic.
+set banks [macros_of $block fakeram_256x128]
+set bank_width [[[lindex $banks 0] getMaster] getWidth]
+set bank_y [expr {[$core yMin] + [micron $south_band]}]
+set x [$core xMin]
+foreach {west east} $banks {
+  $west setOrient MY
+  $west setLocation $x $bank_y
+  set x [expr {$x + $bank_width + [micron $pair_channel]}]
+  set x [expr {($x + $site_width / 2) / $site_width * $site_width}]
+  $east setOrient R0
+  $east setLocation $x $bank_y
+  set x [expr {($x + $bank_width + $site_width - 1) / $site_width * $site_width}]
+}
+
+# Left column: a stack at the east edge, pins facing west across the wider channel
+set stack_x [expr {([$core xMax] - [[[lindex [macros_of $block fakeram7_64x256] 0] getMaster] getWidth]) / $site_width * $site_width}]
+set y $bank_y
+set step [expr {8 * $row_height}]
+foreach inst [concat [macros_of $block fakeram7_64x256] [macros_of $block fakeram7_128x64]] {
+  $inst setOrient R0
+  $inst setLocation $stack_x $y
+  set y [expr {($y + [[$inst getMaster] getHeight] + $step - 1) / $step * $step}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Pins: north and south on M5, east and west on M4 and M6 beside the macros
+set die [$block getDieArea]
+set half_x [expr {[$die dx] / 2}]
+place_pin -pin_name clk -layer M5 -location [list [expr {[$block dbuToMicrons $half_x]}] [$block dbuToMicrons [$die yMax]]] -force_to_die_boundary
+set sides {north top south bottom east right west left}
+foreach {side patterns} $pin_sides {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $centered_pins} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  set_io_pin_constraint -pin_names $names -region [dict get $sides $side]:*
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] <= [$die xMin]} {
+    exclude_io_pin_region -region left:[$block dbuToMicrons [$box yMin]]-[$block dbuToMicrons [$box yMax]]
+  }
+  if {[$box xMax] >= [$die xMax] - $site_width} {
+    exclude_io_pin_region -region right:[$block dbuToMicrons [$box yMin]]-[$block dbuToMicrons [$box yMax]]
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers M5

@@ -1,0 +1,38 @@
+# Floorplan, scan and layer settings of the tile_column partition
+
+# Outline
+set die_area {0 0 236 152}
+set core_area {0 0 236 152}
+set utilization_target 53
+set place_density 0.6
+set setup_margin 10
+
+# Macros
+set south_band 19.44
+set pair_channel 12
+set macro_halo 2.0
+set tap_distance 25
+set macro_orientations {R0 MY}
+
+# Pins
+set pin_sides {
+  north {recon_* pred_* clk rst_n cfg_* status_* scan_*}
+  south {filter_*}
+  east  {edge_wr_* edge_east_present}
+  west  {edge_rd_* edge_rsp_* edge_west_present}
+}
+set pin_layers {north M5 south M5 east {M4 M6} west {M4 M6}}
+set centered_pins {clk}
+
+# Supply pins for the top
+set supply_pin_layer M6
+
+# Scan
+set scan_chains {clk {0 31}}
+set scan_chain_limit 500
+set async_inputs {}
+
+# Hardened blocks, none in the partition
+set block_lefs {}
+set block_libs {ss {} ff {} tt {}}
+set pin_spans {}
