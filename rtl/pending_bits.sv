@@ -1,0 +1,163 @@
+// Pending bits of every group, one for each reader, and the fetch-busy
+// bits of the left column. Bits are kept in blocks of 32 groups: the 16
+// blocks of the above row and the two halves of the left column. A port
+// looks up its whole block so that a range release is checked and cleared
+// in one cycle; the write queue looks up one bit per entry.
+module pending_bits #(
+  parameter int ENTRIES = 4
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+
+  input  logic                    pred_left,
+  input  logic [3:0]              pred_block_index,
+  output logic [31:0]             pred_block,
+
+  input  logic                    filter_left,
+  input  logic [3:0]              filter_block_index,
+  output logic [31:0]             filter_block,
+  output logic [31:0]             busy_block,
+  input  logic [5:0]              write_word,
+  output logic                    write_busy,
+
+  input  logic [5:0]              fetch_word,
+  output logic                    fetch_pred,
+
+  input  logic [ENTRIES-1:0]      entry_left,
+  input  logic [ENTRIES-1:0][8:0] entry_index,
+  output logic [ENTRIES-1:0]      entry_pending,
+
+  input  logic                    set_valid,
+  input  logic                    set_left,
+  input  logic [8:0]              set_index,
+  input  logic                    pred_clear,
+  input  logic [31:0]             pred_clear_mask,
+  input  logic                    filter_clear,
+  input  logic [31:0]             filter_clear_mask,
+  input  logic                    busy_set,
+  input  logic [31:0]             busy_set_mask,
+  input  logic                    busy_clear,
+  input  logic [5:0]              busy_clear_word
+);
+
+  logic [15:0][31:0] pred_above;
+  logic [15:0][31:0] filter_above;
+  logic [1:0][31:0]  pred_side;
+  logic [1:0][31:0]  filter_side;
+  logic [1:0][31:0]  busy;
+
+  // block lookups; a left-column block index is the half
+  assign pred_block = pred_left ? pred_side[pred_block_index[0]] : pred_above[pred_block_index];
+  assign filter_block = filter_left ? filter_side[filter_block_index[0]] : filter_above[filter_block_index];
+  assign busy_block = busy[filter_block_index[0]];
+  assign write_busy = busy[write_word[5]][write_word[4:0]];
+  assign fetch_pred = pred_side[fetch_word[5]][fetch_word[4:0]];
+
+  // queue lookups
+  logic [15:0][31:0] any_above;
+  logic [1:0][31:0]  any_side;
+
+  assign any_above = pred_above | filter_above;
+  assign any_side = pred_side | filter_side;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (entry_left[entry]) begin
+        entry_pending[entry] = any_side[entry_index[entry][5]][entry_index[entry][4:0]];
+      end else begin
+        entry_pending[entry] = any_above[entry_index[entry][8:5]][entry_index[entry][4:0]];
+      end
+    end
+  end
+
+  // decoded updates
+  logic [31:0] set_bit;
+  logic [31:0] busy_clear_bit;
+  logic [15:0] set_above;
+  logic [15:0] pred_clear_above;
+  logic [15:0] filter_clear_above;
+  logic [1:0]  set_side;
+  logic [1:0]  pred_clear_side;
+  logic [1:0]  filter_clear_side;
+  logic [1:0]  busy_set_side;
+  logic [1:0]  busy_clear_side;
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      set_bit[index] = set_index[4:0] == 5'(index);
+      busy_clear_bit[index] = busy_clear_word[4:0] == 5'(index);
+    end
+    for (int block = 0; block < 16; block++) begin
+      set_above[block] = set_valid && !set_left && set_index[8:5] == 4'(block);
+      pred_clear_above[block] = pred_clear && !pred_left && pred_block_index == 4'(block);
+      filter_clear_above[block] = filter_clear && !filter_left && filter_block_index == 4'(block);
+    end
+    for (int half = 0; half < 2; half++) begin
+      set_side[half] = set_valid && set_left && set_index[5] == 1'(half);
+      pred_clear_side[half] = pred_clear && pred_left && pred_block_index[0] == 1'(half);
+      filter_clear_side[half] = filter_clear && filter_left && filter_block_index[0] == 1'(half);
+      busy_set_side[half] = busy_set && filter_block_index[0] == 1'(half);
+      busy_clear_side[half] = busy_clear && busy_clear_word[5] == 1'(half);
+    end
+  end
+
+  // above row
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pred_above <= '1;
+      filter_above <= '1;
+    end else begin
+      for (int block = 0; block < 16; block++) begin
+        for (int index = 0; index < 32; index++) begin
+          if (set_above[block] && set_bit[index]) begin
+            pred_above[block][index] <= 1'b1;
+            filter_above[block][index] <= 1'b1;
+          end else begin
+            if (pred_clear_above[block] && pred_clear_mask[index]) begin
+              pred_above[block][index] <= 1'b0;
+            end
+            if (filter_clear_above[block] && filter_clear_mask[index]) begin
+              filter_above[block][index] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // left column; half 1 holds the column that the first CTU reads
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pred_side <= {32'hffff_ffff, 32'h0};
+      filter_side <= {32'hffff_ffff, 32'h0};
+      busy <= '0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        for (int index = 0; index < 32; index++) begin
+          if (set_side[half] && set_bit[index]) begin
+            pred_side[half][index] <= 1'b1;
+            filter_side[half][index] <= 1'b1;
+          end else begin
+            if (pred_clear_side[half] && pred_clear_mask[index]) begin
+              pred_side[half][index] <= 1'b0;
+            end
+            if (filter_clear_side[half] && filter_clear_mask[index]) begin
+              filter_side[half][index] <= 1'b0;
+            end
+          end
+          if (busy_set_side[half] && busy_set_mask[index]) begin
+            busy[half][index] <= 1'b1;
+          end else if (busy_clear_side[half] && busy_clear_bit[index]) begin
+            busy[half][index] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  set_meets_clear: assert property (@(posedge clk) disable iff (reset)
+    !(set_valid && (set_left ? any_side[set_index[5]][set_index[4:0]] : any_above[set_index[8:5]][set_index[4:0]])));
+  busy_set_once: assert property (@(posedge clk) disable iff (reset)
+    !(busy_set && (busy_block & busy_set_mask) != '0));
+
+endmodule

@@ -1,0 +1,86 @@
+// Prediction request buffer and the checks that let its head go
+module prediction_port (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        enable,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic        req_read,
+  input  logic        req_release,
+  input  logic        req_release_ctu,
+  input  logic [4:0]  req_count,
+  input  logic        req_left,
+  input  logic        req_ctu_odd,
+  input  logic [8:0]  req_group,
+
+  output logic        key_left,
+  output logic [8:0]  key_index,
+  input  logic [31:0] pending_block,
+  input  logic        space,
+  output logic        read_request,
+  input  logic        read_go,
+  output logic        clear,
+  output logic [31:0] clear_mask,
+  output logic        range_error,
+  output logic        empty_error
+);
+
+  logic       head_valid;
+  logic       issue;
+  logic       read;
+  logic       release_group;
+  logic       release_ctu;
+  logic [4:0] count;
+  logic       left;
+  logic       ctu_odd;
+  logic [8:0] group;
+
+  skid_buffer #(
+    .WIDTH (19),
+    .GATED (1'b0)
+  ) u_buffer (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .enable    (enable),
+    .in_valid  (req_valid),
+    .in_ready  (req_ready),
+    .in_data   ({req_read, req_release, req_release_ctu, req_count, req_left, req_ctu_odd, req_group}),
+    .out_valid (head_valid),
+    .out_ready (issue),
+    .out_data  ({read, release_group, release_ctu, count, left, ctu_odd, group})
+  );
+
+  // reads and releases use the half written by the CTU before
+  logic       ranged;
+  logic       overrun;
+  logic [4:0] unused_final_group;
+  logic       touch;
+  logic       bits_set;
+  logic       ready_apart_from_macros;
+
+  assign key_left = left;
+  assign key_index = left ? {3'b000, !ctu_odd, group[4:0]} : group;
+  assign ranged = release_group && !read && release_ctu;
+
+  group_range u_range (
+    .first       (group[4:0]),
+    .count       (count),
+    .ranged      (ranged),
+    .mask        (clear_mask),
+    .final_group (unused_final_group),
+    .overrun     (overrun)
+  );
+
+  assign touch = read || release_group;
+  assign bits_set = &(pending_block | ~clear_mask);
+  assign ready_apart_from_macros = !touch || (bits_set && (!read || space));
+  assign read_request = head_valid && read && bits_set && space;
+  assign issue = head_valid && ready_apart_from_macros && (!read || read_go);
+  assign clear = issue && release_group;
+  assign range_error = issue && ((left && group[8:5] != '0) || (ranged && overrun));
+  assign empty_error = issue && !touch;
+
+endmodule

@@ -1,0 +1,118 @@
+// Prediction read pipeline after the issue cycle. The youngest visible
+// queue entry of the group is matched in the issue cycle, its data is
+// selected while the macros are read, and the response is aligned from
+// either source into the response buffer a cycle later.
+module prediction_read #(
+  parameter int QUEUE_DEPTH = 4
+) (
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   scan_en,
+
+  input  logic                   issue,
+  input  logic                   issue_left,
+  input  logic                   issue_parity,
+  input  logic [QUEUE_DEPTH-1:0] match,
+  output logic [QUEUE_DEPTH-1:0] select,
+  input  logic [185:0]           forward_record,
+
+  input  logic [119:0]           above_high [2],
+  input  logic [105:0]           above_meta [2],
+  input  logic [79:0]            left_rows,
+  input  logic [79:0]            left_meta,
+  input  logic [25:0]            left_array,
+
+  output logic                   space,
+  output logic                   rsp_valid,
+  input  logic                   rsp_ready,
+  output logic [185:0]           rsp_data
+);
+
+  // macro access stage
+  logic access_valid;
+  logic access_left;
+  logic access_parity;
+  logic access_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      access_left <= issue_left;
+      access_parity <= issue_parity;
+      access_hit <= |match;
+      select <= match;
+    end
+  end
+
+  // alignment stage
+  logic         align_valid;
+  logic         align_left;
+  logic         align_parity;
+  logic         align_hit;
+  logic [185:0] forward;
+  logic         forward_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      align_valid <= 1'b0;
+    end else begin
+      align_valid <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      align_left <= access_left;
+      align_parity <= access_parity;
+      align_hit <= access_hit;
+    end
+  end
+
+  clock_gate u_forward_gate (
+    .clk       (clk),
+    .enable    (access_valid && access_hit),
+    .scan_en   (scan_en),
+    .gated_clk (forward_clk)
+  );
+
+  always_ff @(posedge forward_clk) begin
+    forward <= forward_record;
+  end
+
+  logic [185:0] stored;
+  logic [185:0] response;
+
+  always_comb begin
+    if (align_left) begin
+      stored = {left_array, left_meta, left_rows};
+    end else begin
+      stored = {above_meta[align_parity], above_high[align_parity][119:100], above_high[align_parity][79:60],
+                above_high[align_parity][39:0]};
+    end
+    response = align_hit ? forward : stored;
+  end
+
+  response_buffer #(
+    .WIDTH (186),
+    .DEPTH (4)
+  ) u_response (
+    .clk       (clk),
+    .reset     (reset),
+    .scan_en   (scan_en),
+    .reserve   (issue),
+    .space     (space),
+    .in_valid  (align_valid),
+    .in_data   (response),
+    .out_valid (rsp_valid),
+    .out_ready (rsp_ready),
+    .out_data  (rsp_data)
+  );
+
+endmodule

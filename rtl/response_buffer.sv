@@ -1,0 +1,112 @@
+// Response output register with an overflow queue and read credits.
+// A read takes a credit when it is issued and gives it back when its
+// response leaves, so a response always finds room in the three cycles
+// it spends in the read pipeline. The output register is loaded straight
+// from the alignment logic whenever the overflow queue is empty.
+module response_buffer #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+  input  logic             reserve,
+  output logic             space,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             out_valid,
+  input  logic             out_ready,
+  output logic [WIDTH-1:0] out_data
+);
+
+  localparam int SPARE = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(SPARE);
+  localparam int CREDIT_BITS = $clog2(DEPTH + 1);
+
+  logic [CREDIT_BITS-1:0]  credits;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [CREDIT_BITS-1:0]  stored;
+  logic [WIDTH-1:0]        spare_data [SPARE];
+  logic                    pop;
+  logic                    out_free;
+  logic                    from_spare;
+  logic                    to_spare;
+  logic                    out_load;
+
+  assign pop = out_valid & out_ready;
+  assign out_free = !out_valid | pop;
+  assign from_spare = out_free & (stored != '0);
+  assign to_spare = in_valid & !(out_free & (stored == '0));
+  assign out_load = out_free & ((stored != '0) | in_valid);
+  assign space = credits != '0;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer == POINTER_BITS'(SPARE - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  // credits and pointers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits <= CREDIT_BITS'(DEPTH);
+      stored <= '0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      out_valid <= 1'b0;
+    end else begin
+      credits <= credits - CREDIT_BITS'(reserve) + CREDIT_BITS'(pop);
+      stored <= stored + CREDIT_BITS'(to_spare) - CREDIT_BITS'(from_spare);
+      if (from_spare) begin
+        read_pointer <= advance(read_pointer);
+      end
+      if (to_spare) begin
+        write_pointer <= advance(write_pointer);
+      end
+      if (out_free) begin
+        out_valid <= (stored != '0) | in_valid;
+      end
+    end
+  end
+
+  // output register
+  logic out_clk;
+
+  clock_gate u_out_gate (
+    .clk       (clk),
+    .enable    (out_load),
+    .scan_en   (scan_en),
+    .gated_clk (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= (stored != '0) ? spare_data[read_pointer] : in_data;
+  end
+
+  // overflow entries
+  for (genvar entry = 0; entry < SPARE; entry++) begin : spare
+
+    logic             entry_clk;
+    logic [WIDTH-1:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (to_spare && write_pointer == POINTER_BITS'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= in_data;
+    end
+
+    assign spare_data[entry] = value;
+
+  end
+
+  credit_taken: assert property (@(posedge clk) disable iff (reset) !(reserve && !space));
+  no_overflow: assert property (@(posedge clk) disable iff (reset) !(to_spare && stored == CREDIT_BITS'(SPARE)));
+
+endmodule

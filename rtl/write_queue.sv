@@ -1,0 +1,243 @@
+// Reconstruction write queue. An entry waits while a pending bit of its
+// group is set or an older entry of the same group still waits; the
+// oldest entry that may go stops waiting each cycle, sets both bits and
+// becomes visible to reads. Visible entries retire oldest first, one
+// above-row and one left-column entry a cycle, through candidates that
+// are chosen a cycle ahead so that the macro write data comes from a
+// register select. Entries keep their slot; an age matrix orders them.
+module write_queue #(
+  parameter int DEPTH = 4
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
+
+  output logic                  room,
+  input  logic                  push,
+  input  logic                  push_left,
+  input  logic [8:0]            push_index,
+  input  logic [345:0]          push_data,
+
+  output logic [DEPTH-1:0]      entry_left,
+  output logic [DEPTH-1:0][8:0] entry_index,
+  input  logic [DEPTH-1:0]      entry_pending,
+  output logic                  set_valid,
+  output logic                  set_left,
+  output logic [8:0]            set_index,
+
+  input  logic                  pred_left,
+  input  logic [8:0]            pred_index,
+  output logic [DEPTH-1:0]      pred_match,
+  input  logic                  filter_left,
+  input  logic [8:0]            filter_index,
+  output logic [DEPTH-1:0]      filter_match,
+  input  logic [5:0]            fetch_word,
+  output logic                  fetch_match,
+
+  input  logic [DEPTH-1:0]      pred_select,
+  output logic [185:0]          pred_data,
+  input  logic [DEPTH-1:0]      filter_select,
+  output logic [309:0]          filter_data,
+
+  output logic                  above_valid,
+  output logic [8:0]            above_index,
+  output logic [345:0]          above_data,
+  input  logic                  above_go,
+  output logic                  left_valid,
+  output logic [5:0]            left_word,
+  output logic [345:0]          left_data,
+  input  logic                  left_go
+);
+
+  logic [DEPTH-1:0]            valid;
+  logic [DEPTH-1:0]            visible;
+  logic [345:0]                data [DEPTH];
+  logic [DEPTH-1:0][DEPTH-1:0] older;
+  logic [DEPTH-1:0][DEPTH-1:0] same;
+  logic [DEPTH-1:0][DEPTH-1:0] younger;
+  logic [DEPTH-1:0]            slot;
+  logic [DEPTH-1:0]            above_candidate;
+  logic [DEPTH-1:0]            left_candidate;
+
+  // younger[i][j]: j was accepted before i
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        younger[i][j] = older[j][i];
+      end
+    end
+  end
+
+  // request i wins when no request j with ahead[i][j] set
+  function automatic logic [DEPTH-1:0] winner(input logic [DEPTH-1:0] request,
+                                             input logic [DEPTH-1:0][DEPTH-1:0] ahead);
+    logic [DEPTH-1:0] result;
+    for (int i = 0; i < DEPTH; i++) begin
+      result[i] = request[i] & ~|(request & ahead[i]);
+    end
+    return result;
+  endfunction
+
+  // free slot
+  assign slot = ~valid & (valid + 1'b1);
+  assign room = ~&valid;
+
+  // stop waiting
+  logic [DEPTH-1:0] blocked;
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] go;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      blocked[i] = |(same[i] & younger[i] & valid & ~visible);
+    end
+  end
+
+  assign eligible = valid & ~visible & ~entry_pending & ~blocked;
+  assign go = winner(eligible, younger);
+  assign set_valid = |go;
+
+  always_comb begin
+    set_left = 1'b0;
+    set_index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      set_left = set_left | (go[i] & entry_left[i]);
+      set_index = set_index | ({9{go[i]}} & entry_index[i]);
+    end
+  end
+
+  // forwarding match, youngest visible entry of the group
+  logic [DEPTH-1:0] pred_hit;
+  logic [DEPTH-1:0] filter_hit;
+  logic [DEPTH-1:0] fetch_hit;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      pred_hit[i] = valid[i] && visible[i] && entry_left[i] == pred_left && entry_index[i] == pred_index;
+      filter_hit[i] = valid[i] && visible[i] && entry_left[i] == filter_left && entry_index[i] == filter_index;
+      fetch_hit[i] = valid[i] && visible[i] && entry_left[i] && entry_index[i] == {3'b000, fetch_word};
+    end
+  end
+
+  assign pred_match = winner(pred_hit, older);
+  assign filter_match = winner(filter_hit, older);
+  assign fetch_match = |fetch_hit;
+
+  // retire candidates
+  logic [DEPTH-1:0] above_pick;
+  logic [DEPTH-1:0] left_pick;
+  logic [DEPTH-1:0] above_next;
+  logic [DEPTH-1:0] left_next;
+  logic [8:0]       above_pick_index;
+  logic [5:0]       left_pick_word;
+  logic [DEPTH-1:0] retire;
+
+  assign above_pick = winner(valid & visible & ~entry_left & ~above_candidate, younger);
+  assign left_pick = winner(valid & visible & entry_left & ~left_candidate, younger);
+  assign above_next = (above_valid && !above_go) ? above_candidate : above_pick;
+  assign left_next = (left_valid && !left_go) ? left_candidate : left_pick;
+  assign retire = (above_go ? above_candidate : '0) | (left_go ? left_candidate : '0);
+
+  always_comb begin
+    above_pick_index = '0;
+    left_pick_word = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      above_pick_index = above_pick_index | ({9{above_pick[i]}} & entry_index[i]);
+      left_pick_word = left_pick_word | ({6{left_pick[i]}} & entry_index[i][5:0]);
+    end
+  end
+
+  assign above_valid = |above_candidate;
+  assign left_valid = |left_candidate;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      above_candidate <= '0;
+      left_candidate <= '0;
+    end else begin
+      above_candidate <= above_next;
+      left_candidate <= left_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!(above_valid && !above_go)) begin
+      above_index <= above_pick_index;
+    end
+    if (!(left_valid && !left_go)) begin
+      left_word <= left_pick_word;
+    end
+  end
+
+  // entry state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid <= '0;
+      visible <= '0;
+    end else begin
+      valid <= (valid & ~retire) | (push ? slot : '0);
+      visible <= (visible | go) & ~retire;
+    end
+  end
+
+  // keys, age and same-group relations are written at push
+  always_ff @(posedge clk) begin
+    if (push) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (slot[i]) begin
+          entry_left[i] <= push_left;
+          entry_index[i] <= push_index;
+          for (int j = 0; j < DEPTH; j++) begin
+            older[i][j] <= 1'b0;
+            older[j][i] <= j != i;
+            same[i][j] <= j != i && entry_left[j] == push_left && entry_index[j] == push_index;
+            same[j][i] <= j != i && entry_left[j] == push_left && entry_index[j] == push_index;
+          end
+        end
+      end
+    end
+  end
+
+  // entry data
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : slot_data
+
+    logic         entry_clk;
+    logic [345:0] value;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && slot[entry]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= push_data;
+    end
+
+    assign data[entry] = value;
+
+  end
+
+  // data selects; reads take the fields of their responses
+  always_comb begin
+    pred_data = '0;
+    filter_data = '0;
+    above_data = '0;
+    left_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      pred_data = pred_data | ({186{pred_select[i]}} & {data[i][345:240], data[i][239:220], data[i][199:180],
+                                                        data[i][159:120]});
+      filter_data = filter_data | ({310{filter_select[i]}} & data[i][309:0]);
+      above_data = above_data | ({346{above_candidate[i]}} & data[i]);
+      left_data = left_data | ({346{left_candidate[i]}} & data[i]);
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !room));
+  one_stops: assert property (@(posedge clk) disable iff (reset) (go & (go - 1'b1)) == '0);
+  one_pred_match: assert property (@(posedge clk) disable iff (reset) (pred_match & (pred_match - 1'b1)) == '0);
+  one_filter_match: assert property (@(posedge clk) disable iff (reset) (filter_match & (filter_match - 1'b1)) == '0);
+  retire_visible: assert property (@(posedge clk) disable iff (reset) (retire & ~(valid & visible)) == '0);
+
+endmodule
