@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. A second review of the plan added
-cases 12 to 17. The table keeps every failing case that held, with the fix
+cases 12 to 17. The specification as changed by those fixes was reviewed
+again in the same way, which gave cases 18 to 30. The table keeps every failing case that held, with the fix
 now in the specification and the test or run that covers it. Runs named
 ``test=...`` are runs of the top-level testbench. The Murphi models are run
 by ``make model``.
@@ -147,3 +148,68 @@ by ``make model``.
        that the first CTU reads, as soon as both readers have released the
        old contents. The filter then reads it at one group a cycle.
      - ``test=crossing_switch``; ``FIGURE ctu_port_cycles``
+   * - 18
+     - An edge fetch that waits for the pipe's release of the old left column deadlocks when the pipe releases it after its bottom-row writes, which wait for the same filter.
+     - high
+     - The fetch waits only for the filter's bit and for earlier writes of the group. A prediction read of that left column is unspecified, because the pipe never predicts across a tile edge.
+     - ``test=crossing_switch`` with the pipe releasing late
+   * - 19
+     - A partial last CTU row, or a change from 64x64 to 128x128 CTUs, leaves left-column groups whose bits disagree between the halves, so a fetch or the next CTU's read deadlocks or returns another CTU's samples.
+     - high
+     - The left column always spans 32 groups: every CTU writes all 32 and every reader releases all 32.
+     - ``test=short_rows``
+   * - 20
+     - After a reset with 64x64 CTUs, groups 16 to 31 of half 1 stay owed forever, and later 128x128 CTUs read the column of two CTUs back.
+     - medium
+     - Covered by the fix of case 19.
+     - ``test=short_rows`` from reset
+   * - 21
+     - An edge fetch could land before the filter's own buffered write, or a visible reconstruction write, of the same group, and the read would return the local data.
+     - medium
+     - The fetch is ordered after every earlier write of the group and counts as a write of all four fields.
+     - ``test=crossing_switch``
+   * - 22
+     - The order table promised the older data whether or not the reader's bit was set, which contradicts the ownership rules.
+     - medium
+     - The table's rows depend on the reader's bit. A reader holds a release it still needs, such as the next CTU's above-left group.
+     - ``test=ordering``
+   * - 23
+     - VVC's long luma filter and the chroma strong filter at vertical edges read up to 8 luma and 4 chroma columns on the west side, more than the store keeps.
+     - medium, no change
+     - The requirements fix the store's contents at four luma and two chroma rows per edge. Inside a tile the filter keeps the wider columns of the CTU it has just filtered. Long filters across a tile edge are not served, and the specification says so.
+     - specification
+   * - 24
+     - A filter request that both reads and writes the left column needs its filter macro twice, and edge fetches give one group every two cycles, so not every stream reaches one group a cycle.
+     - low
+     - Both rates are stated. Separate read and write streams, and fetches that run ahead of reads, keep the port rate.
+     - ``test=workload`` figures
+   * - 25
+     - It was not said that the pipe writes the bottom row of a picture's last CTU row, and if it does not, the next picture's first-row releases consume the wrong writes.
+     - low
+     - Every CTU row writes its bottom row in every group of the tile's width.
+     - ``test=first_rows``
+   * - 26
+     - ``STATUS`` and the applied enable disagree after a reset of one domain, and the outcome of a command in flight during a reset was open.
+     - low
+     - The reset values and the outcomes are stated. Software applies again after a reset of either domain.
+     - ``test=reset_main``, ``test=reset_apb``
+   * - 27
+     - An error and the clear of the errors in one cycle, and unaligned APB addresses, had no stated outcome.
+     - low
+     - The error wins, and every address that no register decodes gives ``apb_pslverr``.
+     - ``test=reset_apb``, ``test=ordering``
+   * - 28
+     - ``tile_edge`` on a filter request with both a write and a release could mean both a write to the east and an edge fetch.
+     - low
+     - An edge fetch needs ``read`` and ``write`` clear. With ``write`` set the release is a plain one.
+     - ``test=crossing_switch``
+   * - 29
+     - A column disabled while one of its reads waits for a write cannot complete that read, although accepted requests were said to complete.
+     - low
+     - Stated: such a read waits until the column is enabled again.
+     - ``test=reset_apb``
+   * - 30
+     - The edge store's four rows of skew hold in one direction only.
+     - low
+     - Stated: the west column may lead by up to four CTU rows, and the east column waits at the tile edge.
+     - ``test=crossing_switch``

@@ -374,14 +374,24 @@ current data. The bits work as tokens.
 So each reader must release every group exactly once per write of it. In
 particular both readers release every above-row group of the first CTU row of
 every picture (and of every tile and slice whose first row reads nothing),
-and both release the left column of the first CTU of every tile row. They
-release the groups that were written, which for a CTU row at the bottom of a
-picture may be fewer than 32. With 64x64 CTUs ``count`` is 15 and a CTU's
-left column is groups 0 to 15.
+and both release the left column of the first CTU of every tile row. A
+reader that still needs a group, such as the above-left group that the next
+CTU reads, holds its release until it no longer does.
+
+The above row is written and released per CTU width. A CTU row writes its
+bottom row in every group of the tile's width, the last row of a picture
+included, and the first row of the next picture releases every group of its
+own width. With 64x64 CTUs a CTU covers 16 above-row groups (``count`` 15).
+
+The left column always spans 32 groups. Every CTU writes all 32 groups of its
+right column, whatever its height, with data of no meaning below the picture's
+last line or below a 64-line CTU, and every reader releases all 32 groups of
+each CTU's left column (``count`` 31). This keeps the two halves and the edge
+store in step when the CTU size or the picture height changes.
 
 A waiting read or release holds its port: requests on one port take effect in
-the order they were accepted. Reads of the two readers never wait on each
-other.
+the order they were accepted. A prediction read waits only on
+``pred_pending`` and a filter read only on ``filter_pending``.
 
 Filter writes (``sao``, ``fctx``) never wait and set no bit. The filter
 orders its own reads and writes of a group.
@@ -401,7 +411,11 @@ A read returns, field by field:
   group accepted before the read. A request with both ``read`` and ``write``
   returns the data from before its own write.
 
-A field never written since reset returns an unspecified value.
+An edge fetch counts as a write of all four fields, ordered after every
+earlier write of the group on either port. A field never written since reset
+returns an unspecified value. So does a prediction read of the left column of
+a CTU whose left edge is a tile edge with crossing on, because the pipe never
+predicts across a tile edge and the fetch may already have replaced it.
 
 Order on one group
 ------------------
@@ -412,9 +426,10 @@ Order on one group
    * - requests that meet
      - outcome
    * - read and reconstruction write of the same group accepted in one cycle
-     - the read's bit is set, so the write waits; the read returns the older data
+     - if the reader's bit is set, the write waits and the read returns the
+       older data; if it is clear, the read waits for the write and returns it
    * - reconstruction write waiting, read of the same group
-     - the read returns the older data
+     - as in the row above, decided by the reader's bit
    * - visible write not yet in the macros, read
      - the read returns the write's data (forwarding)
    * - two reconstruction writes of one group
@@ -427,6 +442,8 @@ Order on one group
      - waits for the next write of the group
    * - prediction and filter reads of one group in one cycle
      - both return the same ``pend`` and ``meta``; the order is free
+   * - error recorded and ``cfg_clear_errors`` in one cycle
+     - the error bit ends set
    * - two ports asking for one macro in one cycle
      - prediction read first, then filter read, then writes; a write that has waited 8 cycles for a macro goes first
 
@@ -467,14 +484,16 @@ both sides mark their left-column requests with ``tile_edge``:
 * Column n+1, first CTU of each tile row: the filter releases the left
   column of that CTU with ``tile_edge`` set and ``read`` clear, an *edge
   fetch*, with ``last`` on the last group (with ``release_ctu``, on the
-  range). An edge fetch does not clear ``filter_pending``. It waits, like a
-  release, for that bit to be set, and also for ``pred_pending`` of the group
-  to be clear, so that the pipe has released the old contents. It then
+  range, which always covers the 32 groups). An edge fetch does not clear
+  ``filter_pending``. It waits, like a release, for that bit to be set, and
+  then, after every earlier write of the group has reached the macros,
   replaces the whole record of the group (all four fields) with the west
-  tile's group from the edge store. The filter then reads
+  tile's group from the edge store. It does not wait for the pipe, which
+  releases that left column as usual but never reads it. The filter then reads
   the group as usual, at one group a cycle, and releases it without
   ``tile_edge``. A filter read or write that meets a group whose edge fetch
-  has not finished waits.
+  has not finished waits; this is the one case in which a filter write
+  waits.
 * The prediction port has no ``tile_edge``: the pipe releases that CTU's
   left column as usual.
 
@@ -484,8 +503,17 @@ until the row it reads is complete, that is, until its ``last`` groups from
 both the reconstruction and the filter side have arrived. The fetch with
 ``last`` set frees the row.
 
+On the filter port ``tile_edge`` makes an edge fetch only on a left-column
+request with ``release`` set and ``read`` and ``write`` clear. With ``write``
+set it sends the write east, and a ``release`` in the same request is a plain
+release.
+
 ``tile_edge`` is ignored in column 0 for edge fetches and in column 3 for
 writes, because those edges are picture edges.
+
+The edge store lets the west column run up to four CTU rows ahead of the east
+one. The east column cannot run ahead across a tile edge: its first CTU of a
+row waits until the west column has finished that row.
 
 Read latency and rate
 ---------------------
@@ -495,7 +523,12 @@ response valid in cycle t + 4. Every port can take a request every cycle,
 and each response port can return one a cycle while its ready is high. A
 response waits while its ready is low, and the request port then stops
 accepting once the response buffer is full. One CTU's 32 groups cross an
-uncontended port in 32 cycles.
+uncontended port in 32 cycles. Two cases run at one group every two cycles:
+a filter request that both reads and writes the left column, because both
+touch the one macro that holds the left column's filter part, and edge
+fetches, because the edge store gives 384 bits a cycle against the 466 of a
+record. A stream of left-column filter reads and a separate stream of its
+writes each run at one group a cycle, and fetches run ahead of the reads.
 
 Errors
 ------
@@ -574,8 +607,9 @@ acknowledgment has returned. A command written while the same one is busy is
 ignored.
 
 A column whose enable is 0 holds ``recon_ready``, ``pred_req_ready`` and
-``filter_req_ready`` low. Requests already accepted complete, and responses
-are still returned.
+``filter_req_ready`` low. Requests already accepted go on under the usual
+rules and their responses are still returned, but a read that waits for a
+write the column no longer accepts waits until the column is enabled again.
 
 Counters count from reset, wrap at 2\ :sup:`32`, and are not cleared by an
 apply.
@@ -597,8 +631,15 @@ reset values, a busy command is dropped, and the main domain keeps its
 applied configuration and its traffic. The snapshot registers read 0 until
 the next snapshot.
 
-A reset of the main domain alone leaves the registers as they are. A command
-that is busy when it happens completes after the reset ends.
+A reset of the main domain alone leaves the registers as they are, while
+the main domain returns to the reset value of ``CONTROL``. Software applies
+``CONTROL`` again after such a reset. A command that is busy when it happens
+completes after the reset ends, and an apply whose acknowledgment had not
+yet returned is carried out again. After an APB reset during a busy apply it
+is not known whether the main domain took it, so software applies again.
+
+Addresses are decoded in full: an unaligned address, or any address that no
+register decodes, sets ``apb_pslverr`` on a read or a write.
 
 Internal ports of ``tile_column``
 ---------------------------------
