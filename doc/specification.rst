@@ -93,6 +93,14 @@ a macro with two writers would need bit enables that the macros lack. Every
 sample that prediction reads lies in bank 1, so a prediction read takes two
 macros, a filter read four and a reconstruction write three.
 
+The store keeps four luma and two chroma rows per edge, as the requirements
+set. That serves every HEVC filter and VVC's filters across horizontal CTU
+edges, which VVC limits to four lines. At a vertical edge VVC's long luma
+filter and the chroma strong filter can read up to 8 luma and 4 chroma
+columns of the west block. Inside a tile the filter keeps those columns of
+the CTU it has just filtered, but across a tile edge only what the edge
+store carries is there, so long filters across tile edges are not served.
+
 Left column
 ~~~~~~~~~~~
 
