@@ -6,38 +6,67 @@ FLOW_SDC.line_store ?= constraints/line_store.sdc
 FLOW_NETLIST.tile_column ?= $(BUILD)/synth/tile_column/synth.v
 FLOW_NETLIST.line_store ?= $(BUILD)/synth/line_store/synth.v
 
-flow_common := flow/load.tcl flow/checks.tcl $(FLOW_TECH)
+flow_common := flow/load.tcl flow/checks.tcl flow/report.tcl $(FLOW_TECH)
 flow_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_TCL=$(FLOW_TECH) THREADS=$(THREADS) SDC=$(FLOW_SDC.$(1))
+
+# The top reads the placed partition through its abstract
+abstract := $(BUILD)/tile_column/abstract
+abstract_views := $(abstract)/tile_column.lef $(abstract)/tile_column_ss.lib $(abstract)/tile_column_tt.lib $(abstract)/tile_column_ff.lib
+flow_env.line_store := BLOCK_LEFS=$(abstract)/tile_column.lef BLOCK_LIBS_SS=$(abstract)/tile_column_ss.lib BLOCK_LIBS_FF=$(abstract)/tile_column_ff.lib
 
 .PHONY: flow-inputs
 flow-inputs:
 
-# Stage rules of one level. A stage reruns when the checksum of its inputs changes.
+# Stages of one level. A stage runs again only when the checksum of its inputs changes.
 define flow_level
 
 $(BUILD)/$(1)/1_floorplan.inputs: $$(FLOW_NETLIST.$(1)) $$(FLOW_SDC.$(1)) $(flow_common) flow/floorplan.tcl flow/scan.tcl flow/$(1)/settings.tcl flow/$(1)/floorplan.tcl $(2) flow-inputs
 	$$(call content_stamp,$$(filter-out flow-inputs,$$^))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.inputs
-	$$(call flow_env,$(1)) NETLIST=$$(FLOW_NETLIST.$(1)) $$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/1_floorplan.log
+	$$(call flow_env,$(1)) $$(flow_env.$(1)) NETLIST=$$(FLOW_NETLIST.$(1)) $$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/1_floorplan.log
 
-$(BUILD)/$(1)/2_grid.inputs: $(BUILD)/$(1)/1_floorplan.odb $(flow_common) flow/grid.tcl flow/$(1)/settings.tcl flow/$(1)/grid.tcl flow-inputs
+$(BUILD)/$(1)/2_grid.inputs: $(BUILD)/$(1)/1_floorplan.odb $(flow_common) flow/grid.tcl flow/$(1)/settings.tcl flow/$(1)/grid.tcl flow/$(1)/pins.tcl flow-inputs
 	$$(call content_stamp,$$(filter-out flow-inputs,$$^))
 
 $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/2_grid.inputs
-	$$(call flow_env,$(1)) DATABASE=$(BUILD)/$(1)/1_floorplan.odb $$(PNR) flow/grid.tcl 2>&1 | tee $(BUILD)/$(1)/2_grid.log
+	$$(call flow_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/1_floorplan.odb $$(PNR) flow/grid.tcl 2>&1 | tee $(BUILD)/$(1)/2_grid.log
 
 $(BUILD)/$(1)/3_place.inputs: $(BUILD)/$(1)/2_grid.odb $(flow_common) flow/place.tcl flow/scan.tcl flow/$(1)/settings.tcl flow-inputs
 	$$(call content_stamp,$$(filter-out flow-inputs,$$^))
 
 $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/3_place.inputs
-	$$(call flow_env,$(1)) DATABASE=$(BUILD)/$(1)/2_grid.odb $$(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/3_place.log
+	$$(call flow_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/2_grid.odb $$(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/3_place.log
 
-.PHONY: $(1)-floorplan $(1)-place
+$(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/placed.def scripts/check_floorplan.tcl flow/$(1)/settings.tcl
+	LEVEL=$(1) DEF=$$< TECH_TCL=$(FLOW_TECH) $$(flow_env.$(1)) openroad -exit -no_init scripts/check_floorplan.tcl > $$@.new 2>&1 || { grep -E "^(FAIL|Error)" $$@.new; exit 1; }
+	mv $$@.new $$@
+	grep -c "^pass" $$@
+
+doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$< TECH_TCL=$(FLOW_TECH) IMAGE=$$@ WIDTH=$(3) $$(flow_env.$(1)) openroad -exit -no_init flow/image.tcl
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-check $(1)-image
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/placed.def
+$(1)-check: $(BUILD)/$(1)/floorplan_check.txt
+$(1)-image: doc/images/$(1)_placed.png
 
 endef
 
-$(eval $(call flow_level,tile_column,))
-$(eval $(call flow_level,line_store,$(BUILD)/tile_column/abstract/tile_column.lef))
+$(eval $(call flow_level,tile_column,,1400))
+$(eval $(call flow_level,line_store,$(abstract_views),1800))
+
+# Abstract of the placed partition: the LEF, then each corner's timing view in a session of its own
+$(abstract)/tile_column.lef: $(BUILD)/tile_column/3_place.odb flow/abstract.tcl
+	mkdir -p $(abstract)
+	$(call flow_env,tile_column) VIEW=lef $(PNR) flow/abstract.tcl 2>&1 | tee $(abstract)/lef.log
+
+$(abstract)/tile_column_%.lib: $(BUILD)/tile_column/3_place.odb flow/abstract.tcl $(FLOW_SDC.tile_column)
+	mkdir -p $(abstract)
+	$(call flow_env,tile_column) VIEW=$* $(PNR) flow/abstract.tcl 2>&1 | tee $(abstract)/$*.log
+
+.PHONY: tile_column-abstract floorplan place
+tile_column-abstract: $(abstract_views)
+floorplan: tile_column-floorplan line_store-floorplan
+place: tile_column-place line_store-place

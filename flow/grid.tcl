@@ -1,4 +1,4 @@
-# Stage 2: taps and power grid
+# Stage 2: taps, power grid and pins
 
 source [file join [file dirname [info script]] load.tcl]
 
@@ -10,7 +10,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 source [file join $flow_dir $level grid.tcl]
-pdngen
+
+# Pins go in after the grid, so that they keep clear of its straps
+source [file join $flow_dir $level pins.tcl]
 
 check_supplies {VDD VSS}
 write_db $build/2_grid.odb

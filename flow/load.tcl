@@ -8,6 +8,14 @@ source [file join $flow_dir $level settings.tcl]
 source [file join $flow_dir checks.tcl]
 set_thread_count $::env(THREADS)
 
+# Hardened blocks of the level, from the level below
+set block_lefs {}
+set block_libs {ss {} ff {}}
+if {[info exists ::env(BLOCK_LEFS)]} {
+  set block_lefs $::env(BLOCK_LEFS)
+  set block_libs [dict create ss $::env(BLOCK_LIBS_SS) ff $::env(BLOCK_LIBS_FF)]
+}
+
 # Design and timing corners
 if {[info exists ::env(NETLIST)]} {
   foreach lef [concat $::tech_lefs $::macro_lefs $block_lefs] {

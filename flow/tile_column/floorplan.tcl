@@ -55,33 +55,3 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-
-# Pins: north and south on M5, east and west on M4 and M6 beside the macros
-set die [$block getDieArea]
-set half_x [expr {[$die dx] / 2}]
-place_pin -pin_name clk -layer M5 -location [list [expr {[$block dbuToMicrons $half_x]}] [$block dbuToMicrons [$die yMax]]] -force_to_die_boundary
-set sides {north top south bottom east right west left}
-foreach {side patterns} $pin_sides {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]] && [$bterm getName] ni $centered_pins} {
-        lappend names [$bterm getName]
-      }
-    }
-  }
-  set_io_pin_constraint -pin_names $names -region [dict get $sides $side]:*
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMin] <= [$die xMin]} {
-    exclude_io_pin_region -region left:[$block dbuToMicrons [$box yMin]]-[$block dbuToMicrons [$box yMax]]
-  }
-  if {[$box xMax] >= [$die xMax] - $site_width} {
-    exclude_io_pin_region -region right:[$block dbuToMicrons [$box yMin]]-[$block dbuToMicrons [$box yMax]]
-  }
-}
-place_pins -hor_layers {M4 M6} -ver_layers M5

@@ -13,3 +13,4 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAMs' supply pins run on M4 under the M5 straps
 define_pdn_grid -name sram -macro -default -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
+pdngen

@@ -31,8 +31,4 @@ set supply_pin_layer M6
 set scan_chains {clk {0 31}}
 set scan_chain_limit 500
 set async_inputs {}
-
-# Hardened blocks, none in the partition
-set block_lefs {}
-set block_libs {ss {} ff {} tt {}}
 set pin_spans {}

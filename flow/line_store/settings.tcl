@@ -1,0 +1,43 @@
+# Floorplan, scan and layer settings of the line_store top
+
+# Outline: a strip, west region, then the columns with the edge slots between them
+set die_area {0 0 1210 164}
+set core_area {0 0 1210 164}
+set west_region_width 24
+set channel 8
+set slot_width 62
+set partition_master tile_column
+set partitions {u_column0 u_column1 u_column2 u_column3}
+set edge_stores {u_edge01 u_edge12 u_edge23}
+
+# Macros: the partitions and the edge stores' SRAMs, which face a shared channel
+set pair_channel 12
+set macro_halo 1.0
+set tap_distance 25
+set macro_orientations {R0 MY}
+
+# Placement
+set place_density 0.6
+set setup_margin 10
+
+# Pins
+set pin_sides {
+  north {pipe* clk rst_n scan_*}
+  south {filter*}
+  west  {apb_* pclk presetn}
+}
+set pin_layers {north M5 south M5 west {M4 M6}}
+set centered_pins {clk}
+set pin_spans {
+  pipe0_* u_column0 pipe1_* u_column1 pipe2_* u_column2 pipe3_* u_column3
+  filter0* u_column0 filter1* u_column1 filter2* u_column2 filter3* u_column3
+}
+
+# Power: the top's own straps on M7 to M9, fed on M9 as from bumps
+set supply_pin_layer M9
+set feed_pitch 40
+
+# Scan: chains 0 to 127 run inside the columns
+set scan_chains {clk {128 142} pclk {143 143}}
+set scan_chain_limit 500
+set async_inputs {rst_n presetn}
