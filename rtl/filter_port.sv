@@ -35,7 +35,6 @@ module filter_port (
   input  logic         buffer_room,
   input  logic         fetch_room,
   input  logic         edge_room,
-  input  logic         edge_select,
   input  logic         space,
 
   output logic         read_request,
@@ -45,7 +44,6 @@ module filter_port (
   output logic         fetch_push,
   output logic [4:0]   fetch_final,
   output logic         buffer_push,
-  output logic         edge_want,
   output logic         edge_push,
   output logic         last,
   output logic [4:0]   group_low,
@@ -114,7 +112,7 @@ module filter_port (
   assign touch = read || release_group;
   assign bits_set = &(pending_block | ~mask);
   assign fetch_clear = !left || (busy_block & mask) == '0;
-  assign write_ready = buffer_room && !(left && write_busy) && (!edge_write || (edge_room && edge_select));
+  assign write_ready = buffer_room && !(left && write_busy) && (!edge_write || edge_room);
 
   assign ready_apart_from_macros = (!touch || (bits_set && fetch_clear))
                                 && (!write || write_ready)
@@ -126,7 +124,6 @@ module filter_port (
   assign clear = issue && release_group && !fetch;
   assign fetch_push = issue && fetch;
   assign buffer_push = issue && write;
-  assign edge_want = head_valid && edge_write;
   assign edge_push = issue && edge_write;
   assign range_error = issue && ((left && group[8:5] != '0) || (ranged && overrun));
   assign empty_error = issue && !touch && !write;

@@ -17,12 +17,11 @@ module reconstruction_port (
 
   input  logic         queue_room,
   input  logic         edge_room,
-  input  logic         edge_select,
   output logic         push,
   output logic         push_left,
   output logic [8:0]   push_index,
   output logic [345:0] data,
-  output logic         edge_want,
+  output logic         edge_ready,
   output logic         edge_push,
   output logic         last,
   output logic [4:0]   group_low,
@@ -55,8 +54,8 @@ module reconstruction_port (
   assign push_index = push_left ? {3'b000, ctu_odd, group[4:0]} : group;
   assign group_low = group[4:0];
   assign edge_write = push_left && tile_edge && east_present;
-  assign edge_want = head_valid && edge_write;
-  assign push = head_valid && queue_room && (!edge_write || (edge_room && !edge_select));
+  assign edge_ready = head_valid && edge_write && queue_room;
+  assign push = head_valid && queue_room && (!edge_write || edge_room);
   assign edge_push = push && edge_write;
   assign range_error = push && push_left && group[8:5] != '0;
 

@@ -103,13 +103,13 @@ module tile_column #(
   logic         queue_push_left;
   logic [8:0]   queue_push_index;
   logic [345:0] queue_push_data;
-  logic         recon_edge_want;
+  logic         recon_edge_ready;
   logic         recon_edge_push;
   logic         recon_edge_last;
   logic [4:0]   recon_edge_group;
   logic         recon_range_error;
   logic         edge_room;
-  logic         edge_select_filter;
+  logic         filter_edge_room;
 
   reconstruction_port u_recon_port (
     .clk             (clk),
@@ -127,12 +127,11 @@ module tile_column #(
     .recon_data      (recon_data),
     .queue_room      (queue_room),
     .edge_room       (edge_room),
-    .edge_select     (edge_select_filter),
     .push            (queue_push),
     .push_left       (queue_push_left),
     .push_index      (queue_push_index),
     .data            (queue_push_data),
-    .edge_want       (recon_edge_want),
+    .edge_ready      (recon_edge_ready),
     .edge_push       (recon_edge_push),
     .last            (recon_edge_last),
     .group_low       (recon_edge_group),
@@ -194,7 +193,6 @@ module tile_column #(
   logic         fetch_push;
   logic [4:0]   fetch_final;
   logic         buffer_push;
-  logic         filter_edge_want;
   logic         filter_edge_push;
   logic         filter_last;
   logic [4:0]   filter_group_low;
@@ -230,8 +228,7 @@ module tile_column #(
     .write_busy      (filter_write_busy),
     .buffer_room     (buffer_room),
     .fetch_room      (fetch_room),
-    .edge_room       (edge_room),
-    .edge_select     (edge_select_filter),
+    .edge_room       (filter_edge_room),
     .space           (filter_space),
     .read_request    (filter_request),
     .read_go         (filter_go),
@@ -240,7 +237,6 @@ module tile_column #(
     .fetch_push      (fetch_push),
     .fetch_final     (fetch_final),
     .buffer_push     (buffer_push),
-    .edge_want       (filter_edge_want),
     .edge_push       (filter_edge_push),
     .last            (filter_last),
     .group_low       (filter_group_low),
@@ -415,18 +411,17 @@ module tile_column #(
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
-    .recon_want     (recon_edge_want),
+    .recon_ready    (recon_edge_ready),
     .recon_push     (recon_edge_push),
     .recon_last     (recon_edge_last),
     .recon_group    (recon_edge_group),
     .recon_data     (queue_push_data),
-    .filter_want    (filter_edge_want),
     .filter_push    (filter_edge_push),
     .filter_last    (filter_last),
     .filter_group   (filter_group_low),
     .filter_data    (filter_data),
     .room           (edge_room),
-    .select_filter  (edge_select_filter),
+    .filter_room    (filter_edge_room),
     .edge_wr_valid  (edge_wr_valid),
     .edge_wr_ready  (edge_wr_ready),
     .edge_wr_filter (edge_wr_filter),
