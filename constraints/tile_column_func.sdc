@@ -1,0 +1,3 @@
+# tile_column: functional operation
+set ::sdc_mode func
+source [file join [file dirname [info script]] tile_column.sdc]
