@@ -1,0 +1,145 @@
+# line_store: the top, with four copies of the hardened tile_column
+include = "signoff/line_store.limits.toml"
+design = "designs/line_store.json"
+
+[files]
+synth = "build/synth/line_store/synth.v"
+def = "build/line_store/final.def"
+gds = "build/line_store/final.gds"
+
+# SRAMs, with our own models: the kit's OR writes together or ship no model.
+# The partition's own SRAMs are listed here too.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# The hardened partition, as its layout writes it
+[[macro]]
+name = "tile_column"
+lef = "build/tile_column/abstract/tile_column.lef"
+gds = "build/tile_column/final.gds"
+lib = { slow = "build/tile_column/abstract/tile_column_ss.lib", typical = "build/tile_column/abstract/tile_column_tt.lib", fast = "build/tile_column/abstract/tile_column_ff.lib" }
+
+# Ports beyond the specification's budgets, as constraints/line_store.sdc
+# gives them. In shift the pipes, filters and APB keep their functional times.
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx6f_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx6f_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "pipe*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "filter*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[mode]]
+name = "func"
+sdc = ["constraints/line_store_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/line_store_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in scan flops and stitches the chains; the RTL leaves scan_in unread and ties scan_out low"
+
+# Resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each raw reset goes only to its own two-stage synchronizer (u_clk_reset_sync, u_pclk_reset_sync)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "while shifting, the tester holds both resets high and the synchronizer stages are scan cells of their own chains"
+
+# Apply handshake: request to clk, CONTROL held under it, acknowledge back
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request_q"]
+reason = "apply and snapshot requests, each into a two-stage synchronizer of the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.apply_control_q"]
+reason = "CONTROL is held still from the command until the acknowledge; the clk side loads it only while the synchronized request is new"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control_crossing.acknowledge_q", "u_status_snapshot.acknowledge_q"]
+reason = "apply and snapshot acknowledges, each into a two-stage synchronizer of the pclk domain"
+
+# Snapshot handshake: counters held in the clk domain, copied under the
+# synchronized acknowledge
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_snapshot.held_recon_count", "u_status_snapshot.held_pred_count", "u_status_snapshot.held_filter_count", "u_status_snapshot.held_errors"]
+reason = "the holding registers stay still from the acknowledge until the next request; the pclk side copies them only when the synchronized acknowledge is new"
