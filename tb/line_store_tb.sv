@@ -1,0 +1,1945 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of the line store
+module line_store_tb;
+  import line_store_model_pkg::*;
+  import line_store_bench_pkg::*;
+
+  localparam int PROGRESS_BOUND = 32;
+  localparam int WATCHDOG_CYCLES = 4000;
+  localparam int REPORT_LIMIT = 40;
+  localparam int APB_TIMEOUT = 400;
+
+  localparam bit [11:0] ID_ADDRESS = 12'h000;
+  localparam bit [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam bit [11:0] COMMAND_ADDRESS = 12'h008;
+  localparam bit [11:0] STATUS_ADDRESS = 12'h00C;
+  localparam bit [11:0] ERRORS_ADDRESS = 12'h010;
+  localparam bit [11:0] COUNTER_BASE = 12'h100;
+  localparam bit [31:0] ID_VALUE = 32'h4C53_0100;
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_000F;
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  int     lag = 1;
+  real    period_ns = 0.943;
+  longint max_cycles = 60000;
+
+  // clocks and resets
+  logic   clk = 0;
+  logic   pclk = 0;
+  logic   rst_n = 0;
+  logic   presetn = 0;
+  longint cycle = 0;
+  longint pclk_cycle = 0;
+  bit     reset_active = 1;
+  bit     reset_seen = 1;
+  bit     presetn_seen = 1;
+  int     pclk_since_release = 0;
+  longint reset_release_cycle = -1;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("lag=%d", lag));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2) clk = 1;
+      #(period_ns / 2) clk = 0;
+    end
+  end
+
+  // APB clock, started off the main clock's grid
+  initial begin
+    #1.37;
+    forever #5 pclk = ~pclk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    reset_seen <= !rst_n;
+  end
+
+  always @(posedge pclk) begin
+    pclk_cycle <= pclk_cycle + 1;
+    presetn_seen <= !presetn;
+    pclk_since_release <= presetn ? pclk_since_release + 1 : 0;
+  end
+
+  // Ports of the four partitions
+  logic         recon_valid      [COLUMNS];
+  logic         recon_ready      [COLUMNS];
+  logic         recon_left       [COLUMNS];
+  logic         recon_ctu_odd    [COLUMNS];
+  logic         recon_tile_edge  [COLUMNS];
+  logic         recon_last       [COLUMNS];
+  logic [8:0]   recon_group      [COLUMNS];
+  logic [345:0] recon_data       [COLUMNS];
+
+  logic         pred_req_valid       [COLUMNS];
+  logic         pred_req_ready       [COLUMNS];
+  logic         pred_req_read        [COLUMNS];
+  logic         pred_req_release     [COLUMNS];
+  logic         pred_req_release_ctu [COLUMNS];
+  logic [4:0]   pred_req_count       [COLUMNS];
+  logic         pred_req_left        [COLUMNS];
+  logic         pred_req_ctu_odd     [COLUMNS];
+  logic [8:0]   pred_req_group       [COLUMNS];
+  logic         pred_rsp_valid       [COLUMNS];
+  logic         pred_rsp_ready       [COLUMNS];
+  logic [185:0] pred_rsp_data        [COLUMNS];
+
+  logic         filter_req_valid       [COLUMNS];
+  logic         filter_req_ready       [COLUMNS];
+  logic         filter_req_read        [COLUMNS];
+  logic         filter_req_write       [COLUMNS];
+  logic         filter_req_release     [COLUMNS];
+  logic         filter_req_release_ctu [COLUMNS];
+  logic [4:0]   filter_req_count       [COLUMNS];
+  logic         filter_req_left        [COLUMNS];
+  logic         filter_req_ctu_odd     [COLUMNS];
+  logic         filter_req_tile_edge   [COLUMNS];
+  logic         filter_req_last        [COLUMNS];
+  logic [8:0]   filter_req_group       [COLUMNS];
+  logic [119:0] filter_req_data        [COLUMNS];
+  logic         filter_rsp_valid       [COLUMNS];
+  logic         filter_rsp_ready       [COLUMNS];
+  logic [429:0] filter_rsp_data        [COLUMNS];
+
+  logic [11:0]  apb_paddr = '0;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en = 0;
+  logic [143:0] scan_in = '0;
+  logic [143:0] scan_out;
+
+`define LINE_STORE_COLUMN_PORTS(n) \
+    .pipe``n``_recon_valid           (recon_valid[n]), \
+    .pipe``n``_recon_ready           (recon_ready[n]), \
+    .pipe``n``_recon_left            (recon_left[n]), \
+    .pipe``n``_recon_ctu_odd         (recon_ctu_odd[n]), \
+    .pipe``n``_recon_tile_edge       (recon_tile_edge[n]), \
+    .pipe``n``_recon_last            (recon_last[n]), \
+    .pipe``n``_recon_group           (recon_group[n]), \
+    .pipe``n``_recon_data            (recon_data[n]), \
+    .pipe``n``_pred_req_valid        (pred_req_valid[n]), \
+    .pipe``n``_pred_req_ready        (pred_req_ready[n]), \
+    .pipe``n``_pred_req_read         (pred_req_read[n]), \
+    .pipe``n``_pred_req_release      (pred_req_release[n]), \
+    .pipe``n``_pred_req_release_ctu  (pred_req_release_ctu[n]), \
+    .pipe``n``_pred_req_count        (pred_req_count[n]), \
+    .pipe``n``_pred_req_left         (pred_req_left[n]), \
+    .pipe``n``_pred_req_ctu_odd      (pred_req_ctu_odd[n]), \
+    .pipe``n``_pred_req_group        (pred_req_group[n]), \
+    .pipe``n``_pred_rsp_valid        (pred_rsp_valid[n]), \
+    .pipe``n``_pred_rsp_ready        (pred_rsp_ready[n]), \
+    .pipe``n``_pred_rsp_data         (pred_rsp_data[n]), \
+    .filter``n``_req_valid           (filter_req_valid[n]), \
+    .filter``n``_req_ready           (filter_req_ready[n]), \
+    .filter``n``_req_read            (filter_req_read[n]), \
+    .filter``n``_req_write           (filter_req_write[n]), \
+    .filter``n``_req_release         (filter_req_release[n]), \
+    .filter``n``_req_release_ctu     (filter_req_release_ctu[n]), \
+    .filter``n``_req_count           (filter_req_count[n]), \
+    .filter``n``_req_left            (filter_req_left[n]), \
+    .filter``n``_req_ctu_odd         (filter_req_ctu_odd[n]), \
+    .filter``n``_req_tile_edge       (filter_req_tile_edge[n]), \
+    .filter``n``_req_last            (filter_req_last[n]), \
+    .filter``n``_req_group           (filter_req_group[n]), \
+    .filter``n``_req_data            (filter_req_data[n]), \
+    .filter``n``_rsp_valid           (filter_rsp_valid[n]), \
+    .filter``n``_rsp_ready           (filter_rsp_ready[n]), \
+    .filter``n``_rsp_data            (filter_rsp_data[n]),
+
+  line_store dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .pclk         (pclk),
+    .presetn      (presetn),
+    `LINE_STORE_COLUMN_PORTS(0)
+    `LINE_STORE_COLUMN_PORTS(1)
+    `LINE_STORE_COLUMN_PORTS(2)
+    `LINE_STORE_COLUMN_PORTS(3)
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+`undef LINE_STORE_COLUMN_PORTS
+
+  // Bench state
+  line_store_model model = new();
+  bench_random     stimulus;
+  bench_random     noise;
+  port_agent       agents[COLUMNS][3];
+  int              errors = 0;
+
+  class column_program;
+    ctu_t      ctus[$];
+    bit [31:0] above_written[$];
+    bit [31:0] right_written[$];
+  endclass
+
+  column_program programs[COLUMNS];
+  process        workers[$];
+  int            turn[COLUMNS];
+  int            gate_column[COLUMNS] = '{-1, -1, -1, -1};
+  int            gate_mark[COLUMNS];
+  int            gate_delay[COLUMNS];
+  int            parts_done[COLUMNS];
+  bit            column_running[COLUMNS];
+  bit            column_off[COLUMNS];
+  int            rsp_ready_percent = 100;
+  int            gap_percent = 0;
+  bit            simple_reads = 0;
+
+  // checks and figures
+  bit              progress_check[COLUMNS];
+  bit              busy_window[COLUMNS];
+  longint          busy_cycles[COLUMNS];
+  longint          busy_transfers[COLUMNS];
+  burst_stat       bursts[int];
+  int              open_bursts[$];
+  longint          tag_cycle[int];
+  longint          tag_response[int];
+  int              next_tag = 0;
+  longint          last_activity = 0;
+  bit              pred_hold[COLUMNS];
+  bit              filter_hold[COLUMNS];
+  logic [185:0]    pred_hold_data[COLUMNS];
+  logic [429:0]    filter_hold_data[COLUMNS];
+  bit              first_cycle_check = 0;
+  int              recon_stall_max[COLUMNS];
+  int              recon_stall_run[COLUMNS];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= REPORT_LIMIT)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int new_tag();
+    return next_tag++;
+  endfunction
+
+  function automatic int new_burst(int col, int port, int size, bit fetch);
+    int tag = new_tag();
+    burst_stat b = new(col, port, size, fetch);
+    bursts[tag] = b;
+    return tag;
+  endfunction
+
+  initial begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int p = 0; p < 3; p++)
+        agents[c][p] = new();
+      programs[c] = new();
+      turn[c] = 0;
+      column_running[c] = 0;
+      column_off[c] = 0;
+      progress_check[c] = 0;
+      busy_window[c] = 0;
+      busy_cycles[c] = 0;
+      busy_transfers[c] = 0;
+      pred_hold[c] = 0;
+      filter_hold[c] = 0;
+      recon_stall_max[c] = 0;
+      recon_stall_run[c] = 0;
+      recon_valid[c] = 0;
+      pred_req_valid[c] = 0;
+      filter_req_valid[c] = 0;
+      pred_rsp_ready[c] = 0;
+      filter_rsp_ready[c] = 0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Port driver and monitor. Inputs change at the falling edge of clk and
+  // every output is sampled a quarter period later, which decides the
+  // transfers of the next rising edge.
+  // ---------------------------------------------------------------------
+
+  function automatic void advance(port_agent a);
+    if (reset_active || a.presenting)
+      return;
+    if (!a.holding && a.queue.size() != 0) begin
+      a.current = a.queue.pop_front();
+      a.holding = 1;
+      a.wait_cycles = a.current.gap;
+    end
+    if (a.holding) begin
+      if (a.wait_cycles > 0) begin
+        a.wait_cycles--;
+      end else begin
+        a.holding = 0;
+        a.presenting = 1;
+      end
+    end
+  endfunction
+
+  task automatic drive_ports();
+    for (int col = 0; col < COLUMNS; col++) begin
+      port_agent a;
+      request_t r;
+      bit [31:0] idle = noise.next();
+
+      // reconstruction
+      a = agents[col][RECON_PORT];
+      advance(a);
+      r = a.presenting ? a.current.request : blank_request();
+      if (!a.presenting) begin
+        r.group = idle[8:0];
+        r.left = idle[9];
+        r.tile_edge = idle[10];
+        r.last = idle[11];
+        r.data = {11{idle}};
+      end
+      recon_valid[col] = a.presenting;
+      recon_left[col] = r.left;
+      recon_ctu_odd[col] = r.ctu_odd;
+      recon_tile_edge[col] = r.tile_edge;
+      recon_last[col] = r.last;
+      recon_group[col] = r.group;
+      recon_data[col] = r.data;
+
+      // prediction request
+      a = agents[col][PRED_PORT];
+      advance(a);
+      r = a.presenting ? a.current.request : blank_request();
+      if (!a.presenting) begin
+        r.read = idle[12];
+        r.release_op = idle[13];
+        r.group = idle[24:16];
+      end
+      pred_req_valid[col] = a.presenting;
+      pred_req_read[col] = r.read;
+      pred_req_release[col] = r.release_op;
+      pred_req_release_ctu[col] = r.release_ctu;
+      pred_req_count[col] = r.count;
+      pred_req_left[col] = r.left;
+      pred_req_ctu_odd[col] = r.ctu_odd;
+      pred_req_group[col] = r.group;
+
+      // filter request
+      a = agents[col][FILTER_PORT];
+      advance(a);
+      r = a.presenting ? a.current.request : blank_request();
+      if (!a.presenting) begin
+        r.read = idle[14];
+        r.write = idle[15];
+        r.group = idle[31:23];
+        r.data = {11{~idle}};
+      end
+      filter_req_valid[col] = a.presenting;
+      filter_req_read[col] = r.read;
+      filter_req_write[col] = r.write;
+      filter_req_release[col] = r.release_op;
+      filter_req_release_ctu[col] = r.release_ctu;
+      filter_req_count[col] = r.count;
+      filter_req_left[col] = r.left;
+      filter_req_ctu_odd[col] = r.ctu_odd;
+      filter_req_tile_edge[col] = r.tile_edge;
+      filter_req_last[col] = r.last;
+      filter_req_group[col] = r.group;
+      filter_req_data[col] = r.data[119:0];
+
+      pred_rsp_ready[col] = noise.chance(rsp_ready_percent);
+      filter_rsp_ready[col] = noise.chance(rsp_ready_percent);
+    end
+  endtask
+
+  function automatic void request_taken(int col, int port, longint now);
+    port_agent a = agents[col][port];
+    item_t item = a.current;
+    a.presenting = 0;
+    a.accepted++;
+    a.stall = 0;
+    a.last_transfer = now;
+    last_activity = now;
+    if (item.mark > a.progress)
+      a.progress = item.mark;
+    if (item.tag >= 0) begin
+      tag_cycle[item.tag] = now;
+      if (bursts.exists(item.tag)) begin
+        burst_stat b = bursts[item.tag];
+        if (b.first < 0) begin
+          b.first = now;
+          open_bursts.push_back(item.tag);
+        end
+        b.last = now;
+        if (b.port == port)
+          b.transfers++;
+      end
+    end
+    if (busy_window[col])
+      busy_transfers[col]++;
+    case (port)
+      RECON_PORT: model.recon_write(col, item.request);
+      PRED_PORT: model.pred_request(col, item.request, now, item.timed, item.tag);
+      default: model.filter_request(col, item.request, now, item.timed, item.tag);
+    endcase
+  endfunction
+
+  function automatic void response_taken(int tag, longint now);
+    last_activity = now;
+    if (tag < 0)
+      return;
+    tag_response[tag] = now;
+    if (bursts.exists(tag)) begin
+      burst_stat b = bursts[tag];
+      b.responses++;
+      b.last_response = now;
+    end
+  endfunction
+
+  task automatic sample_ports();
+    longint now = cycle + 1;
+    // rst_n has fallen since the last rising edge: outputs are not judged yet
+    bit asserting = !rst_n && !reset_seen;
+    bit in_reset = reset_seen && cycle > 6;
+
+    for (int col = 0; col < COLUMNS; col++) begin
+      bit busy_all;
+      int tag;
+      string fault;
+
+      if (cycle > 6 && !asserting) begin
+        if ($isunknown({recon_ready[col], pred_req_ready[col], filter_req_ready[col],
+                        pred_rsp_valid[col], filter_rsp_valid[col]}))
+          fail($sformatf("column %0d: a ready or response valid is unknown", col));
+      end
+      if (in_reset) begin
+        if (recon_ready[col] !== 1'b0 || pred_req_ready[col] !== 1'b0 || filter_req_ready[col] !== 1'b0)
+          fail($sformatf("column %0d: a request ready is high while rst_n is low", col));
+        if (pred_rsp_valid[col] !== 1'b0 || filter_rsp_valid[col] !== 1'b0)
+          fail($sformatf("column %0d: a response valid is high while rst_n is low", col));
+      end
+      if (column_off[col] && (recon_ready[col] === 1'b1 || pred_req_ready[col] === 1'b1 ||
+                              filter_req_ready[col] === 1'b1))
+        fail($sformatf("column %0d: a request ready is high while the column is disabled", col));
+
+      busy_all = recon_valid[col] && pred_req_valid[col] && filter_req_valid[col];
+      if (busy_window[col] && busy_all)
+        busy_cycles[col]++;
+
+      if (recon_valid[col] && recon_ready[col] !== 1'b1) begin
+        recon_stall_run[col]++;
+        if (recon_stall_run[col] > recon_stall_max[col])
+          recon_stall_max[col] = recon_stall_run[col];
+      end else begin
+        recon_stall_run[col] = 0;
+      end
+
+      // request transfers
+      if (asserting) begin
+        // no transfer is counted in the cycle rst_n falls
+      end else begin
+        if (recon_valid[col] && recon_ready[col] === 1'b1)
+          request_taken(col, RECON_PORT, now);
+        if (pred_req_valid[col] && pred_req_ready[col] === 1'b1)
+          request_taken(col, PRED_PORT, now);
+        if (filter_req_valid[col] && filter_req_ready[col] === 1'b1)
+          request_taken(col, FILTER_PORT, now);
+      end
+
+      // progress of every waiting request port
+      for (int p = 0; p < 3; p++) begin
+        port_agent a = agents[col][p];
+        if (a.presenting) begin
+          a.stall++;
+          if (progress_check[col] && a.stall == PROGRESS_BOUND + 1)
+            fail($sformatf("column %0d %s port: no transfer for %0d cycles while all ports stream",
+                           col, p == RECON_PORT ? "reconstruction" : p == PRED_PORT ? "prediction" : "filter",
+                           PROGRESS_BOUND));
+        end
+      end
+
+      if (asserting)
+        continue;
+
+      // prediction responses
+      if (pred_hold[col] && (pred_rsp_valid[col] !== 1'b1 || pred_rsp_data[col] !== pred_hold_data[col]))
+        fail($sformatf("column %0d: prediction response changed or dropped before it was taken", col));
+      pred_hold[col] = 0;
+      if (pred_rsp_valid[col] === 1'b1) begin
+        if (model.column[col].pred_expected.size() == 0) begin
+          fail($sformatf("column %0d: prediction response valid without a request", col));
+        end else if (pred_rsp_ready[col]) begin
+          fault = model.check_pred_response(col, pred_rsp_data[col], now, tag);
+          if (fault != "")
+            fail($sformatf("column %0d: %s", col, fault));
+          response_taken(tag, now);
+        end else begin
+          pred_hold[col] = 1;
+          pred_hold_data[col] = pred_rsp_data[col];
+        end
+      end
+
+      // filter responses
+      if (filter_hold[col] && (filter_rsp_valid[col] !== 1'b1 || filter_rsp_data[col] !== filter_hold_data[col]))
+        fail($sformatf("column %0d: filter response changed or dropped before it was taken", col));
+      filter_hold[col] = 0;
+      if (filter_rsp_valid[col] === 1'b1) begin
+        if (model.column[col].filter_expected.size() == 0) begin
+          fail($sformatf("column %0d: filter response valid without a request", col));
+        end else if (filter_rsp_ready[col]) begin
+          fault = model.check_filter_response(col, filter_rsp_data[col], now, tag);
+          if (fault != "")
+            fail($sformatf("column %0d: %s", col, fault));
+          response_taken(tag, now);
+        end else begin
+          filter_hold[col] = 1;
+          filter_hold_data[col] = filter_rsp_data[col];
+        end
+      end
+    end
+
+    // isolation of the bursts being measured
+    for (int i = open_bursts.size() - 1; i >= 0; i--) begin
+      burst_stat b = bursts[open_bursts[i]];
+      int col = b.column;
+      bit others;
+      case (b.port)
+        RECON_PORT: others = pred_req_valid[col] || filter_req_valid[col] ||
+                             pred_rsp_valid[col] === 1'b1 || filter_rsp_valid[col] === 1'b1;
+        PRED_PORT: others = recon_valid[col] || filter_req_valid[col] || filter_rsp_valid[col] === 1'b1;
+        default: others = recon_valid[col] || pred_req_valid[col] || pred_rsp_valid[col] === 1'b1;
+      endcase
+      if (others && !b.fetch)
+        b.isolated = 0;
+      if (b.transfers >= b.size)
+        open_bursts.delete(i);
+    end
+
+    if (first_cycle_check) begin
+      int presented = 0;
+      first_cycle_check = 0;
+      for (int col = 0; col < COLUMNS; col++)
+        presented += recon_valid[col] + pred_req_valid[col] + filter_req_valid[col];
+      if (presented == 0)
+        fail("no request was presented in the first cycle after reset");
+      else
+        $display("NOTE cycle %0d: %0d requests presented in the first cycle after rst_n rose", now, presented);
+    end
+
+    if (pending_work() && now - last_activity > WATCHDOG_CYCLES) begin
+      fail($sformatf("no transfer for %0d cycles with work pending", WATCHDOG_CYCLES));
+      dump_state();
+      finish_run();
+    end
+    if (now > max_cycles) begin
+      fail($sformatf("run exceeded %0d cycles", max_cycles));
+      finish_run();
+    end
+  endtask
+
+  function automatic void dump_state();
+    string names[3] = '{"reconstruction", "prediction", "filter"};
+    for (int col = 0; col < COLUMNS; col++) begin
+      $display("NOTE column %0d: running %0d, turn %0d, responses owed %0d prediction, %0d filter",
+               col, column_running[col], turn[col], model.column[col].pred_expected.size(),
+               model.column[col].filter_expected.size());
+      for (int p = 0; p < 3; p++) begin
+        port_agent a = agents[col][p];
+        $display("NOTE   %s: %0d accepted, progress %0d, %0d queued, %s", names[p], a.accepted, a.progress,
+                 a.queue.size(), a.presenting ? {"presenting ", request_text(a.current.request)} : "idle");
+      end
+    end
+  endfunction
+
+  function automatic bit pending_work();
+    for (int col = 0; col < COLUMNS; col++) begin
+      if (column_running[col] || model.column[col].pred_expected.size() != 0 ||
+          model.column[col].filter_expected.size() != 0)
+        return 1;
+      for (int p = 0; p < 3; p++)
+        if (agents[col][p].busy())
+          return 1;
+    end
+    return 0;
+  endfunction
+
+  initial begin : driver
+    @(negedge clk);
+    forever begin
+      drive_ports();
+      #(period_ns / 4);
+      sample_ports();
+      @(negedge clk);
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // APB master and monitor
+  // ---------------------------------------------------------------------
+
+  initial begin : apb_monitor
+    forever begin
+      @(negedge pclk);
+      #2.5;
+      if (presetn_seen && pclk_cycle > 4 && apb_pready !== 1'b0)
+        fail("apb_pready is not low while presetn is low");
+      if (!presetn_seen && pclk_cycle > 4 && $isunknown({apb_pready, apb_pslverr}))
+        fail("apb_pready or apb_pslverr is unknown");
+    end
+  end
+
+  // One APB3 transfer. With aligned set the caller is already at a falling
+  // edge of pclk, so the setup phase starts without waiting.
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, input bit aligned = 0);
+    int waits = 0;
+    if (!aligned)
+      @(negedge pclk);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1;
+    forever begin
+      #2.5;
+      if (apb_pready === 1'b1)
+        break;
+      waits++;
+      if (pclk_since_release > 6 && waits == 1)
+        fail($sformatf("APB access to %03h has a wait state outside reset", address));
+      if (waits > APB_TIMEOUT) begin
+        fail($sformatf("APB access to %03h never completed", address));
+        break;
+      end
+      @(negedge pclk);
+    end
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] data, bit error_expected = 0);
+    bit [31:0] unused;
+    bit slverr;
+    apb_access(1, address, data, unused, slverr);
+    if (slverr !== error_expected)
+      fail($sformatf("APB write of %03h: pslverr %0b, expected %0b", address, slverr, error_expected));
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data, input bit error_expected = 0);
+    bit slverr;
+    apb_access(0, address, 0, data, slverr);
+    if (slverr !== error_expected)
+      fail($sformatf("APB read of %03h: pslverr %0b, expected %0b", address, slverr, error_expected));
+  endtask
+
+  task automatic apb_expect(bit [11:0] address, bit [31:0] want, string name, bit [31:0] mask = '1);
+    bit [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (want & mask))
+      fail($sformatf("register %s (%03h) reads %08h, expected %08h under mask %08h",
+                     name, address, data, want, mask));
+  endtask
+
+  task automatic apb_command(int index);
+    bit [31:0] status;
+    int polls = 0;
+    apb_write(COMMAND_ADDRESS, 32'(1) << index);
+    do begin
+      apb_read(STATUS_ADDRESS, status);
+      polls++;
+    end while (status[index] && polls < 100);
+    if (status[index])
+      fail($sformatf("command bit %0d stayed busy", index));
+  endtask
+
+  // Applies a column enable and records which columns must hold their readies low
+  task automatic apply_control(bit [31:0] control);
+    for (int c = 0; c < COLUMNS; c++)
+      if (control[c])
+        column_off[c] = 0;
+    apb_write(CONTROL_ADDRESS, control);
+    apb_command(0);
+    for (int c = 0; c < COLUMNS; c++)
+      column_off[c] = !control[c];
+    apb_expect(STATUS_ADDRESS, {24'h0, control[3:0], 4'h0}, "STATUS", 32'h0000_00F3);
+    if (control[8])
+      model.clear_errors();
+  endtask
+
+  function automatic bit [31:0] error_bits();
+    bit [31:0] bits = 0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      bits[2*c] = model.column[c].range_error;
+      bits[2*c+1] = model.column[c].empty_error;
+    end
+    return bits;
+  endfunction
+
+  // Takes a snapshot and checks every counter against the transfers seen
+  // between the command and the end of busy
+  task automatic snapshot_check();
+    int unsigned low[COLUMNS][3];
+    int unsigned high[COLUMNS][3];
+    bit [31:0] errors_low;
+    bit [31:0] errors_high;
+    bit [31:0] value;
+    for (int c = 0; c < COLUMNS; c++) begin
+      low[c][0] = model.column[c].recon_count;
+      low[c][1] = model.column[c].pred_count;
+      low[c][2] = model.column[c].filter_count;
+    end
+    errors_low = error_bits();
+    apb_command(1);
+    errors_high = error_bits();
+    for (int c = 0; c < COLUMNS; c++) begin
+      high[c][0] = model.column[c].recon_count;
+      high[c][1] = model.column[c].pred_count;
+      high[c][2] = model.column[c].filter_count;
+    end
+    for (int c = 0; c < COLUMNS; c++)
+      for (int k = 0; k < 3; k++) begin
+        apb_read(COUNTER_BASE + 12'(16 * c + 4 * k), value);
+        if (value < low[c][k] || value > high[c][k])
+          fail($sformatf("%s_COUNT%0d reads %0d, expected %0d to %0d",
+                         k == 0 ? "RECON" : k == 1 ? "PRED" : "FILTER", c, value, low[c][k], high[c][k]));
+      end
+    apb_read(ERRORS_ADDRESS, value);
+    if ((value & ~errors_high) != 0 || (errors_low & ~value) != 0)
+      fail($sformatf("ERRORS reads %08h, expected %08h", value, errors_high));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Request builders
+  // ---------------------------------------------------------------------
+
+  function automatic item_t recon_item(bit left, bit odd, int group);
+    request_t r = blank_request();
+    r.left = left;
+    r.ctu_odd = odd;
+    r.group = group;
+    r.data = stimulus.record();
+    return make_item(r);
+  endfunction
+
+  function automatic item_t read_item(bit left, bit odd, int group, bit release_op);
+    request_t r = blank_request();
+    r.read = 1;
+    r.release_op = release_op;
+    r.left = left;
+    r.ctu_odd = odd;
+    r.group = group;
+    return make_item(r);
+  endfunction
+
+  function automatic item_t release_item(bit left, bit odd, int group, int groups = 1);
+    request_t r = blank_request();
+    r.release_op = 1;
+    r.release_ctu = groups > 1;
+    r.count = groups - 1;
+    r.left = left;
+    r.ctu_odd = odd;
+    r.group = group;
+    return make_item(r);
+  endfunction
+
+  function automatic item_t filter_write_item(bit left, bit odd, int group);
+    request_t r = blank_request();
+    r.write = 1;
+    r.left = left;
+    r.ctu_odd = odd;
+    r.group = group;
+    r.data = stimulus.record();
+    return make_item(r);
+  endfunction
+
+  function automatic void shuffle(ref int order[$]);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j = stimulus.below(i + 1);
+      int t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+  endfunction
+
+  // Releases of n groups from first, as single releases or release_ctu
+  // requests that never cross a block of 32
+  task automatic add_release(ref item_t q[$], input bit left, input bit odd, input int first, input int n);
+    if (n <= 0)
+      return;
+    if (stimulus.chance(25)) begin
+      for (int i = 0; i < n; i++)
+        q.push_back(release_item(left, odd, first + i));
+      return;
+    end
+    while (n > 0) begin
+      int room = 32 - first % 32;
+      int take = n < room ? n : room;
+      if (take > 2 && stimulus.chance(30))
+        take = 1 + stimulus.below(take - 1);
+      q.push_back(release_item(left, odd, first, take));
+      first += take;
+      n -= take;
+    end
+  endtask
+
+  // Reads of n groups that together release each group once. For the
+  // filter, combine adds a write of the group to some reads: the above
+  // row's own group, or in the left column the same group of half odd.
+  task automatic add_reads(ref item_t q[$], input int port, input bit left, input bit odd, input int first,
+                           input int n, input bit simple, input bit combine, input int write_limit,
+                           ref bit [31:0] written);
+    int order[$];
+    int held[$];
+    int style = simple ? 0 : stimulus.below(4);
+    for (int i = 0; i < n; i++)
+      order.push_back(first + i);
+    if (style == 2)
+      shuffle(order);
+    foreach (order[i]) begin
+      int g = order[i];
+      bit release_now = style == 0 || style == 2 || (style == 3 && stimulus.chance(50));
+      item_t item = read_item(left, odd, g, release_now);
+      if (!release_now)
+        held.push_back(g);
+      if (port == FILTER_PORT && combine && g - first < write_limit && stimulus.chance(50)) begin
+        item.request.write = 1;
+        item.request.data = stimulus.record();
+        written[g - first] = 1;
+      end
+      q.push_back(item);
+    end
+    if (style == 1) begin
+      repeat (1 + stimulus.below(3))
+        q.push_back(read_item(left, odd, first + stimulus.below(n), 0));
+      add_release(q, left, odd, first, n);
+    end else if (style == 3) begin
+      shuffle(held);
+      foreach (held[i])
+        q.push_back(release_item(left, odd, held[i]));
+    end
+  endtask
+
+  function automatic void add_gaps(ref item_t q[$]);
+    foreach (q[i])
+      if (stimulus.chance(gap_percent))
+        q[i].gap = 1 + stimulus.below(3);
+  endfunction
+
+  // Agents are always changed through a handle: Verilator 5.046 drops earlier
+  // entries when a queue member of an indexed class array is pushed in a loop.
+  function automatic void push_items(int col, int port, ref item_t q[$], input int mark);
+    port_agent a = agents[col][port];
+    if (q.size() == 0)
+      return;
+    add_gaps(q);
+    if (mark >= 0)
+      q[q.size()-1].mark = mark;
+    foreach (q[i])
+      a.queue.push_back(q[i]);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // Waits
+  // ---------------------------------------------------------------------
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  function automatic bit column_idle(int col);
+    for (int p = 0; p < 3; p++)
+      if (agents[col][p].busy())
+        return 0;
+    return model.column[col].pred_expected.size() == 0 && model.column[col].filter_expected.size() == 0;
+  endfunction
+
+  task automatic wait_idle(int col);
+    while (!column_idle(col))
+      @(posedge clk);
+  endtask
+
+  task automatic wait_progress(int col, int port, int mark);
+    while (agents[col][port].progress < mark)
+      @(posedge clk);
+  endtask
+
+  // One burst of a serialized CTU: it starts when its turn has come and the
+  // partition is idle, and hands the turn on once its responses are back.
+  task automatic run_slot(int col, int c, int slot, int port, ref item_t q[$], input bit measured);
+    port_agent a = agents[col][port];
+    int id = c * 8 + slot;
+    int target;
+    while (turn[col] != id)
+      @(posedge clk);
+    wait_idle(col);
+    if (q.size() != 0) begin
+      bit single = q.size() == 32;
+      foreach (q[i])
+        if (q[i].request.release_ctu)
+          single = 0;
+      if (measured && single) begin
+        int tag = new_burst(col, port, 32, 0);
+        foreach (q[i]) begin
+          q[i].tag = tag;
+          q[i].timed = q[i].request.read;
+        end
+      end
+      target = a.accepted + q.size();
+      q[q.size()-1].mark = c * 8 + 7;
+      foreach (q[i])
+        a.queue.push_back(q[i]);
+      while (a.accepted < target)
+        @(posedge clk);
+      wait_idle(col);
+      wait_cycles(8);
+    end
+    turn[col] = id + 1;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Decoding programs: one tile-column decoder per partition, with the
+  // pipe's prediction and reconstruction ports and the filter
+  // ---------------------------------------------------------------------
+
+  function automatic void build_program(int col, picture_t pictures[$]);
+    column_program plan = new();
+    int owed = 32;
+    foreach (pictures[p]) begin
+      picture_t pic = pictures[p];
+      for (int row = 0; row < pic.rows; row++)
+        for (int x = 0; x < pic.width[col]; x++) begin
+          ctu_t u;
+          u.picture = p;
+          u.row = row;
+          u.x = x;
+          u.width = pic.width[col];
+          u.above_groups = pic.ctu_groups;
+          u.left_groups = row == pic.rows - 1 ? pic.last_row_groups : pic.ctu_groups;
+          u.owed_left = owed;
+          owed = u.left_groups;
+          u.above_reads = row != 0 && row != pic.slice_row;
+          u.last_row = row == pic.rows - 1;
+          u.edge_west = x == u.width - 1 && pic.filter_edge[col];
+          u.edge_east = x == 0 && col > 0 && pic.filter_edge[col-1];
+          u.serialized = pic.serialized;
+          u.quadrants = pic.quadrants;
+          if (u.width * u.above_groups > ABOVE_GROUPS)
+            $fatal(1, "picture %0d is wider than a tile column", p);
+          if (u.edge_east && u.left_groups > u.owed_left)
+            $fatal(1, "picture %0d: an edge fetch would cover left groups that nothing owes", p);
+          plan.ctus.push_back(u);
+          plan.above_written.push_back(0);
+          plan.right_written.push_back(0);
+        end
+    end
+    programs[col] = plan;
+  endfunction
+
+  // Free CTUs after serialized ones start once the last turn has passed
+  task automatic wait_start(int col, int c);
+    if (c > 0 && programs[col].ctus[c-1].serialized && !programs[col].ctus[c].serialized)
+      while (turn[col] < c * 8)
+        @(posedge clk);
+  endtask
+
+  task automatic pred_program(int col);
+    for (int c = 0; c < programs[col].ctus.size(); c++) begin
+      ctu_t u = programs[col].ctus[c];
+      bit odd = c % 2;
+      int base = u.x * u.above_groups;
+      bit [31:0] unused = 0;
+      item_t left[$];
+      item_t above[$];
+      item_t all[$];
+      wait_start(col, c);
+
+      if (!u.above_reads)
+        add_release(above, 0, odd, base, u.above_groups);
+      else
+        add_reads(above, PRED_PORT, 0, odd, base, u.above_groups, u.serialized || simple_reads, 0, 0, unused);
+      if (u.above_reads && !u.serialized && u.x + 1 < u.width && stimulus.chance(50))
+        repeat (2)
+          above.push_back(read_item(0, odd, base + u.above_groups + stimulus.below(4), 0));
+
+      if (u.quadrants) begin
+        // left neighbours of the two left quadrants, before and after the
+        // CTU's first right-column writes
+        int split = u.owed_left < 16 ? u.owed_left : 16;
+        if (u.x != 0)
+          for (int g = 0; g < split; g++)
+            above.push_back(read_item(1, odd, g, 0));
+        push_items(col, PRED_PORT, above, c * 8 + 1);
+        wait_progress(col, RECON_PORT, c * 8 + 1);
+        if (u.x != 0) begin
+          for (int g = split; g < u.owed_left; g++)
+            left.push_back(read_item(1, odd, g, 0));
+          for (int g = 0; g < 4 && g < u.owed_left; g++)
+            left.push_back(read_item(1, odd, g, 0));
+        end
+        add_release(left, 1, odd, 0, u.owed_left);
+        push_items(col, PRED_PORT, left, c * 8 + 7);
+        continue;
+      end
+
+      if (u.x == 0)
+        add_release(left, 1, odd, 0, u.owed_left);
+      else
+        add_reads(left, PRED_PORT, 1, odd, 0, u.owed_left, u.serialized || simple_reads, 0, 0, unused);
+
+      if (u.serialized) begin
+        run_slot(col, c, 0, PRED_PORT, left, u.x != 0);
+        run_slot(col, c, 1, PRED_PORT, above, u.above_reads);
+      end else begin
+        if (stimulus.chance(50)) begin
+          all = {left, above};
+        end else begin
+          all = {above, left};
+        end
+        push_items(col, PRED_PORT, all, c * 8 + 7);
+      end
+    end
+  endtask
+
+  task automatic recon_program(int col, bit first_ungated);
+    for (int c = 0; c < programs[col].ctus.size(); c++) begin
+      ctu_t u = programs[col].ctus[c];
+      bit odd = c % 2;
+      int base = u.x * u.above_groups;
+      item_t bottom[$];
+      item_t right[$];
+      item_t all[$];
+      int order[$];
+      wait_start(col, c);
+
+      for (int i = 0; i < u.above_groups; i++)
+        order.push_back(base + i);
+      if (!u.serialized && stimulus.chance(30))
+        shuffle(order);
+      foreach (order[i])
+        bottom.push_back(recon_item(0, odd, order[i]));
+      for (int g = 0; g < u.left_groups; g++) begin
+        item_t item = recon_item(1, odd, g);
+        item.request.tile_edge = u.edge_west;
+        item.request.last = u.edge_west && g == u.left_groups - 1;
+        right.push_back(item);
+      end
+
+      if (u.serialized) begin
+        run_slot(col, c, 4, RECON_PORT, bottom, 1);
+        run_slot(col, c, 5, RECON_PORT, right, 1);
+      end else if (u.quadrants) begin
+        int split = u.left_groups < 16 ? u.left_groups : 16;
+        item_t first_half[$];
+        for (int g = 0; g < split; g++)
+          first_half.push_back(right[g]);
+        for (int g = split; g < u.left_groups; g++)
+          all.push_back(right[g]);
+        all = {all, bottom};
+        wait_progress(col, PRED_PORT, c * 8 + 1);
+        push_items(col, RECON_PORT, first_half, c * 8 + 1);
+        wait_progress(col, PRED_PORT, c * 8 + 7);
+        push_items(col, RECON_PORT, all, c * 8 + 7);
+      end else begin
+        if (!(first_ungated && c == 0))
+          wait_progress(col, PRED_PORT, c * 8 + 7);
+        if ((first_ungated && c == 0) || stimulus.chance(50))
+          all = {right, bottom};
+        else
+          all = {bottom, right};
+        push_items(col, RECON_PORT, all, c * 8 + 7);
+      end
+    end
+  endtask
+
+  // The filter's sao and fctx writes of CTU c that no combined request made
+  function automatic void filter_writes(int col, int c, ref item_t above[$], ref item_t right[$]);
+    ctu_t u = programs[col].ctus[c];
+    bit odd = c % 2;
+    int base = u.x * u.above_groups;
+    for (int i = 0; i < u.above_groups; i++)
+      if (!programs[col].above_written[c][i])
+        above.push_back(filter_write_item(0, odd, base + i));
+    for (int g = 0; g < u.left_groups; g++)
+      if (!programs[col].right_written[c][g]) begin
+        item_t item = filter_write_item(1, odd, g);
+        item.request.tile_edge = u.edge_west;
+        item.request.last = u.edge_west && g == u.left_groups - 1;
+        right.push_back(item);
+      end
+  endfunction
+
+  task automatic filter_program(int col, int filter_lag);
+    column_program plan = programs[col];
+    int pending = -1;
+    for (int c = 0; c < programs[col].ctus.size(); c++) begin
+      ctu_t u = programs[col].ctus[c];
+      bit odd = c % 2;
+      int base = u.x * u.above_groups;
+      bit [31:0] above_written = 0;
+      bit [31:0] right_written = 0;
+      item_t left[$];
+      item_t above[$];
+      item_t all[$];
+      item_t writes_above[$];
+      item_t writes_right[$];
+      wait_start(col, c);
+      if (!u.serialized && c - filter_lag >= 0)
+        wait_progress(col, RECON_PORT, (c - filter_lag) * 8 + 7);
+
+      // left neighbour column, through the edge store for the first CTU of a
+      // tile row whose west edge is filtered
+      if (u.x == 0 && u.edge_east) begin
+        int tag = new_burst(col, FILTER_PORT, u.left_groups, 1);
+        bit [31:0] unused = 0;
+        item_t reads[$];
+        if (u.left_groups > 1 && stimulus.chance(50)) begin
+          item_t item = release_item(1, odd, 0, u.left_groups);
+          item.request.tile_edge = 1;
+          item.request.last = 1;
+          left.push_back(item);
+        end else begin
+          for (int g = 0; g < u.left_groups; g++) begin
+            item_t item = release_item(1, odd, g);
+            item.request.tile_edge = 1;
+            item.request.last = g == u.left_groups - 1;
+            left.push_back(item);
+          end
+        end
+        add_reads(reads, FILTER_PORT, 1, odd, 0, u.left_groups, 1, 0, 0, unused);
+        foreach (left[i])
+          left[i].tag = tag;
+        foreach (reads[i])
+          reads[i].tag = tag;
+        left = {left, reads};
+        add_release(left, 1, odd, u.left_groups, u.owed_left - u.left_groups);
+      end else if (u.x == 0) begin
+        add_release(left, 1, odd, 0, u.owed_left);
+      end else begin
+        add_reads(left, FILTER_PORT, 1, odd, 0, u.owed_left, u.serialized || simple_reads,
+                  !u.serialized && !u.edge_west, u.left_groups, right_written);
+      end
+
+      if (!u.above_reads)
+        add_release(above, 0, odd, base, u.above_groups);
+      else
+        add_reads(above, FILTER_PORT, 0, odd, base, u.above_groups, u.serialized || simple_reads,
+                  !u.serialized, u.above_groups, above_written);
+      plan.above_written[c] = above_written;
+      plan.right_written[c] = right_written;
+
+      if (u.serialized) begin
+        run_slot(col, c, 2, FILTER_PORT, left, u.x != 0);
+        run_slot(col, c, 3, FILTER_PORT, above, u.above_reads);
+        filter_writes(col, c, writes_above, writes_right);
+        run_slot(col, c, 6, FILTER_PORT, writes_above, 1);
+        run_slot(col, c, 7, FILTER_PORT, writes_right, 1);
+        continue;
+      end
+
+      // reads of CTU c run one CTU ahead of the writes of CTU c - 1
+      all = {left, above};
+      push_items(col, FILTER_PORT, all, c * 8 + 7);
+      if (pending >= 0) begin
+        filter_writes(col, pending, writes_above, writes_right);
+        all = {writes_above, writes_right};
+        push_items(col, FILTER_PORT, all, -1);
+      end
+      pending = c;
+    end
+    if (pending >= 0) begin
+      item_t writes_above[$];
+      item_t writes_right[$];
+      item_t all[$];
+      filter_writes(col, pending, writes_above, writes_right);
+      all = {writes_above, writes_right};
+      push_items(col, FILTER_PORT, all, -1);
+    end
+  endtask
+
+  task automatic wait_gate(int col);
+    if (gate_column[col] >= 0) begin
+      wait_progress(gate_column[col], RECON_PORT, gate_mark[col]);
+      wait_cycles(gate_delay[col]);
+    end
+  endtask
+
+  // The last of a column's three programs to end waits for the column to
+  // drain and marks it done
+  task automatic program_done(int col);
+    parts_done[col]++;
+    if (parts_done[col] == 3) begin
+      wait_idle(col);
+      column_running[col] = 0;
+    end
+  endtask
+
+  // Starts the decoding programs of columns first to last, each once its
+  // gate has opened. Every fork sits directly in the loop and copies what it
+  // needs: Verilator 5.046 shares the arguments of a task between concurrent
+  // calls when the task forks processes that use them.
+  task automatic start_columns(int filter_lag, bit first_ungated, int first = 0, int last = COLUMNS - 1);
+    for (int col = first; col <= last; col++) begin
+      column_running[col] = 1;
+      turn[col] = 0;
+      parts_done[col] = 0;
+      fork
+        automatic int c = col;
+        begin
+          workers.push_back(process::self());
+          wait_gate(c);
+          pred_program(c);
+          program_done(c);
+        end
+      join_none
+      fork
+        automatic int c = col;
+        automatic bit u = first_ungated;
+        begin
+          workers.push_back(process::self());
+          wait_gate(c);
+          recon_program(c, u);
+          program_done(c);
+        end
+      join_none
+      fork
+        automatic int c = col;
+        automatic int l = filter_lag;
+        begin
+          workers.push_back(process::self());
+          wait_gate(c);
+          filter_program(c, l);
+          program_done(c);
+        end
+      join_none
+    end
+  endtask
+
+  task automatic start_decode(picture_t pictures[$], int filter_lag, bit first_ungated = 0);
+    for (int col = 0; col < COLUMNS; col++)
+      build_program(col, pictures);
+    start_columns(filter_lag, first_ungated);
+  endtask
+
+  task automatic wait_columns();
+    for (int col = 0; col < COLUMNS; col++)
+      while (column_running[col])
+        @(posedge clk);
+  endtask
+
+  // Mark of the reconstruction port once the given CTU row of a column is written
+  function automatic int row_done_mark(int col, int rows);
+    foreach (programs[col].ctus[c]) begin
+      if (programs[col].ctus[c].picture == 0 && programs[col].ctus[c].row == rows - 1 &&
+          programs[col].ctus[c].x == programs[col].ctus[c].width - 1)
+        return c * 8 + 7;
+    end
+    return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // All ports of a partition streaming: reads of groups whose bits are set
+  // and writes of groups already released, so nothing waits on a bit
+  // ---------------------------------------------------------------------
+
+  task automatic busy_program(int col, int rounds, bit with_left);
+    port_agent recon_agent = agents[col][RECON_PORT];
+    port_agent pred_agent = agents[col][PRED_PORT];
+    port_agent filter_agent = agents[col][FILTER_PORT];
+    for (int round = 0; round < rounds; round++) begin
+      item_t pred[$];
+      item_t filter[$];
+      item_t recon[$];
+      for (int block = 0; block < ABOVE_GROUPS / 32; block++) begin
+        pred.push_back(release_item(0, 0, block * 32, 32));
+        filter.push_back(release_item(0, 0, block * 32, 32));
+      end
+      push_items(col, PRED_PORT, pred, -1);
+      push_items(col, FILTER_PORT, filter, -1);
+      wait_idle(col);
+      wait_cycles(16);
+      for (int g = 0; g < 64; g++)
+        recon.push_back(recon_item(0, 0, g));
+      push_items(col, RECON_PORT, recon, -1);
+      wait_idle(col);
+      wait_cycles(16);
+
+      pred.delete();
+      filter.delete();
+      recon.delete();
+      for (int i = 0; i < ABOVE_GROUPS - 64; i++) begin
+        item_t item;
+        if (with_left && round > 0 && i % 4 == 3)
+          pred.push_back(read_item(1, 1, i % 32, 0));
+        else
+          pred.push_back(read_item(0, 0, i % 64, 0));
+        item = read_item(0, 0, (i * 5) % 64, 0);
+        item.request.write = 1;
+        item.request.data = stimulus.record();
+        if (with_left && round > 0 && i % 4 == 1)
+          item = read_item(1, 1, (i * 3) % 32, 0);
+        filter.push_back(item);
+        recon.push_back(recon_item(0, 0, 64 + i));
+        if (with_left && round == 0 && i % 14 == 13 && i / 14 < 32)
+          recon.push_back(recon_item(1, 0, i / 14));
+      end
+      progress_check[col] = 1;
+      busy_window[col] = 1;
+      foreach (pred[i])
+        pred_agent.queue.push_back(pred[i]);
+      foreach (filter[i])
+        filter_agent.queue.push_back(filter[i]);
+      foreach (recon[i])
+        recon_agent.queue.push_back(recon[i]);
+      wait_idle(col);
+      busy_window[col] = 0;
+      progress_check[col] = 0;
+      wait_cycles(8);
+    end
+  endtask
+
+  task automatic run_busy(int rounds, bit with_left);
+    for (int col = 0; col < COLUMNS; col++) begin
+      column_running[col] = 1;
+      fork
+        automatic int c = col;
+        begin
+          workers.push_back(process::self());
+          busy_program(c, rounds, with_left);
+          column_running[c] = 0;
+        end
+      join_none
+    end
+    wait_columns();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------
+
+  task automatic kill_workers();
+    foreach (workers[i])
+      if (workers[i] != null && workers[i].status() != process::FINISHED)
+        workers[i].kill();
+    workers.delete();
+  endtask
+
+  // rst_n falls away from the clock edge, mid-cycle
+  task automatic main_reset_assert();
+    kill_workers();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    reset_active = 1;
+    for (int col = 0; col < COLUMNS; col++) begin
+      pred_rsp_ready[col] = 0;
+      filter_rsp_ready[col] = 0;
+      for (int p = 0; p < 3; p++) begin
+        port_agent a = agents[col][p];
+        a.flush();
+        a.progress = -1;
+      end
+      column_running[col] = 0;
+      column_off[col] = 0;
+      progress_check[col] = 0;
+      busy_window[col] = 0;
+      pred_hold[col] = 0;
+      filter_hold[col] = 0;
+      turn[col] = 0;
+    end
+    open_bursts.delete();
+    model.reset();
+  endtask
+
+  task automatic main_reset_release(int cycles);
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 4);
+    rst_n = 1;
+    reset_active = 0;
+    reset_release_cycle = cycle;
+    last_activity = cycle;
+  endtask
+
+  task automatic reset_all();
+    rst_n = 0;
+    presetn = 0;
+    reset_active = 1;
+    repeat (3) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1;
+    repeat (16) @(posedge clk);
+    #(period_ns / 4);
+    rst_n = 1;
+    reset_active = 0;
+    reset_release_cycle = cycle;
+    last_activity = cycle;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------
+
+  task automatic test_workload();
+    picture_t pictures[$];
+    picture_t p;
+    rsp_ready_percent = 100;
+    run_busy(1, 0);
+
+    p = make_picture(2, 2);
+    p.serialized = 1;
+    pictures.push_back(p);
+    p = make_picture(2, 3);
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    p = make_picture(3, 2);
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    gap_percent = 0;
+    start_decode(pictures, 1);
+    wait_columns();
+    report_figures();
+  endtask
+
+  task automatic test_filter_lag();
+    picture_t pictures[$];
+    picture_t p;
+    rsp_ready_percent = 85;
+    gap_percent = 15;
+    p = make_picture(3, 4);
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    p = make_picture(2, 3);
+    pictures.push_back(p);
+    $display("NOTE filter %0d CTUs behind the pipe", lag);
+    start_decode(pictures, lag);
+    wait_columns();
+  endtask
+
+  task automatic test_quadrants();
+    picture_t pictures[$];
+    picture_t p;
+    rsp_ready_percent = 90;
+    gap_percent = 10;
+    p = make_picture(3, 3);
+    p.quadrants = 1;
+    pictures.push_back(p);
+    p = make_picture(2, 2);
+    p.quadrants = 1;
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    start_decode(pictures, 2);
+    wait_columns();
+  endtask
+
+  task automatic test_pictures();
+    picture_t pictures[$];
+    picture_t p;
+    rsp_ready_percent = 90;
+    gap_percent = 10;
+    p = make_picture(2, 3);
+    p.slice_row = 2;
+    pictures.push_back(p);
+    p = make_picture(3, 2);
+    p.width = '{3, 1, 2, 4};
+    p.filter_edge = '{1, 0, 1, 0};
+    pictures.push_back(p);
+    p = make_picture(1, 3);
+    p.slice_row = 1;
+    pictures.push_back(p);
+    start_decode(pictures, 1);
+    wait_columns();
+  endtask
+
+  task automatic test_tile_edges();
+    picture_t pictures[$];
+    picture_t p;
+    rsp_ready_percent = 95;
+    gap_percent = 5;
+    simple_reads = 1;
+    p = make_picture(2, 5);
+    p.width = '{2, 1, 2, 1};
+    p.filter_edge = '{1, 1, 1, 1};
+    pictures.push_back(p);
+    p = make_picture(2, 3);
+    p.width = '{2, 1, 2, 1};
+    pictures.push_back(p);
+    p = make_picture(2, 3);
+    p.width = '{2, 1, 2, 1};
+    p.filter_edge = '{1, 1, 1, 1};
+    pictures.push_back(p);
+    for (int col = 0; col < COLUMNS; col++)
+      build_program(col, pictures);
+    // Neighbouring pipes start three CTU rows apart. Column 3 starts only
+    // well after column 2 has written four rows, so that column 2's fifth
+    // row waits for a free edge-store row.
+    for (int col = 1; col < COLUMNS; col++) begin
+      gate_column[col] = col - 1;
+      gate_mark[col] = row_done_mark(col - 1, col == 3 ? 4 : 3);
+      gate_delay[col] = col == 3 ? 400 : 0;
+    end
+    start_columns(1, 0);
+    wait_columns();
+    $display("NOTE longest reconstruction stall per column: %0d %0d %0d %0d cycles",
+             recon_stall_max[0], recon_stall_max[1], recon_stall_max[2], recon_stall_max[3]);
+    if (recon_stall_max[2] < 16)
+      fail("column 2 never waited on a fifth edge-store row");
+  endtask
+
+  task automatic test_streaming();
+    rsp_ready_percent = 100;
+    run_busy(2, 1);
+    for (int col = 0; col < COLUMNS; col++)
+      $display("NOTE column %0d: %0d transfers in %0d cycles with all ports busy",
+               col, busy_transfers[col], busy_cycles[col]);
+  endtask
+
+  task automatic test_short_rows();
+    picture_t pictures[$];
+    picture_t p;
+    rsp_ready_percent = 90;
+    gap_percent = 10;
+    p = make_picture(2, 3);
+    p.last_row_groups = 24;
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    p = make_picture(4, 3);
+    p.ctu_groups = 16;
+    p.last_row_groups = 12;
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    start_decode(pictures, 1);
+    wait_columns();
+  endtask
+
+  task automatic test_main_reset();
+    picture_t pictures[$];
+    picture_t p;
+    bit [31:0] value;
+    rsp_ready_percent = 90;
+    gap_percent = 10;
+    p = make_picture(2, 5);
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    start_decode(pictures, 1);
+
+    // column 3 switched off before the reset, which restores the enable
+    apply_control(32'h0000_0007);
+    while (cycle < 1200)
+      @(posedge clk);
+    apb_write(COMMAND_ADDRESS, 32'h2);
+    main_reset_assert();
+    for (int col = 0; col < COLUMNS; col++)
+      build_program(col, pictures);
+    start_columns(1, 1);
+    main_reset_release(12);
+    first_cycle_check = 1;
+
+    // the snapshot that was busy across the reset completes after it
+    begin
+      int polls = 0;
+      do begin
+        apb_read(STATUS_ADDRESS, value);
+        polls++;
+      end while (value[1] && polls < 100);
+      if (value[1])
+        fail("snapshot busy across the main reset never completed");
+    end
+    for (int c = 0; c < COLUMNS; c++)
+      for (int k = 0; k < 3; k++) begin
+        int unsigned high = k == 0 ? model.column[c].recon_count :
+                            k == 1 ? model.column[c].pred_count : model.column[c].filter_count;
+        apb_read(COUNTER_BASE + 12'(16 * c + 4 * k), value);
+        if (value > high)
+          fail($sformatf("counter %0d of column %0d reads %0d after the main reset, at most %0d expected",
+                         k, c, value, high));
+      end
+    apb_expect(CONTROL_ADDRESS, 32'h0000_0007, "CONTROL");
+    wait_columns();
+    snapshot_check();
+  endtask
+
+  // Errors and directed traffic go to column 3 while columns 0 to 2 decode
+  task automatic test_apb();
+    picture_t pictures[$];
+    picture_t p;
+    bit [31:0] value;
+    rsp_ready_percent = 90;
+    gap_percent = 10;
+    p = make_picture(2, 4);
+    p.filter_edge = '{1, 1, 0, 0};
+    pictures.push_back(p);
+    for (int col = 0; col < 3; col++)
+      build_program(col, pictures);
+    start_columns(1, 0, 0, 2);
+
+    // registers after reset
+    apb_expect(ID_ADDRESS, ID_VALUE, "ID");
+    apb_expect(CONTROL_ADDRESS, CONTROL_RESET, "CONTROL");
+    apb_expect(STATUS_ADDRESS, 0, "STATUS", 32'h0000_0003);
+    apb_expect(ERRORS_ADDRESS, 0, "ERRORS");
+    for (int c = 0; c < COLUMNS; c++)
+      for (int k = 0; k < 3; k++)
+        apb_expect(COUNTER_BASE + 12'(16 * c + 4 * k), 0, "counter before any snapshot");
+    apb_read(12'h014, value, 1);
+    if (value != 0)
+      fail($sformatf("undecoded address 014 reads %08h", value));
+    apb_read(12'h140, value, 1);
+    apb_read(12'hFFC, value, 1);
+    apb_write(ID_ADDRESS, 32'h1234_5678);
+    apb_write(STATUS_ADDRESS, 32'hFFFF_FFFF);
+    apb_write(COUNTER_BASE, 32'hFFFF_FFFF);
+    apb_expect(ID_ADDRESS, ID_VALUE, "ID after a write");
+
+    // protocol errors on column 3, which carries nothing else
+    begin
+      item_t q[$];
+      item_t item;
+      item = release_item(0, 0, 16, 32);
+      q.push_back(item);
+      item = release_item(1, 0, 32, 32);
+      q.push_back(item);
+      item = make_item(blank_request());
+      q.push_back(item);
+      push_items(3, PRED_PORT, q, -1);
+      q.delete();
+      item = make_item(blank_request());
+      q.push_back(item);
+      push_items(3, FILTER_PORT, q, -1);
+      wait_idle(3);
+    end
+    snapshot_check();
+    apb_expect(ERRORS_ADDRESS, 32'h0000_00C0, "ERRORS");
+    apb_expect(COUNTER_BASE + 12'h30, 0, "RECON_COUNT3");
+    apb_expect(COUNTER_BASE + 12'h34, 3, "PRED_COUNT3");
+    apb_expect(COUNTER_BASE + 12'h38, 1, "FILTER_COUNT3");
+    apply_control(32'h0000_010F);
+    snapshot_check();
+    apb_expect(ERRORS_ADDRESS, 0, "ERRORS after clear");
+    apb_expect(COUNTER_BASE + 12'h34, 3, "PRED_COUNT3 after clear");
+
+    // a disabled column holds its readies low
+    apply_control(32'h0000_000D);
+    wait_cycles(300);
+    apply_control(32'h0000_000F);
+    snapshot_check();
+
+    // APB reset alone, with column 2 disabled and a snapshot busy
+    apply_control(32'h0000_000B);
+    apb_write(COMMAND_ADDRESS, 32'h2);
+    #3.3;
+    presetn = 0;
+    repeat (5) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1;
+    begin
+      bit slverr;
+      apb_access(0, ID_ADDRESS, 0, value, slverr, 1);
+      if (value !== ID_VALUE || slverr !== 1'b0)
+        fail($sformatf("first APB read after presetn: %08h pslverr %0b", value, slverr));
+    end
+    apb_expect(CONTROL_ADDRESS, CONTROL_RESET, "CONTROL after presetn");
+    apb_expect(STATUS_ADDRESS, 0, "STATUS after presetn", 32'h0000_0003);
+    apb_expect(ERRORS_ADDRESS, 0, "ERRORS after presetn");
+    for (int c = 0; c < COLUMNS; c++)
+      for (int k = 0; k < 3; k++)
+        apb_expect(COUNTER_BASE + 12'(16 * c + 4 * k), 0, "counter after presetn");
+    wait_cycles(200);
+    apply_control(32'h0000_000F);
+    snapshot_check();
+    wait_columns();
+    snapshot_check();
+  endtask
+
+  // Settles column 0 between directed steps
+  task automatic settle();
+    wait_idle(0);
+    wait_cycles(6);
+  endtask
+
+  task automatic issue(int port, item_t item, int tag = -1, bit timed = 0);
+    port_agent a = agents[0][port];
+    item.tag = tag;
+    item.timed = timed;
+    a.queue.push_back(item);
+  endtask
+
+  task automatic expect_same_cycle(int a, int b, string what);
+    if (!tag_cycle.exists(a) || !tag_cycle.exists(b) || tag_cycle[a] != tag_cycle[b])
+      fail($sformatf("ordering case not reached, %s: accepted in cycles %0d and %0d", what,
+                     tag_cycle.exists(a) ? tag_cycle[a] : -1, tag_cycle.exists(b) ? tag_cycle[b] : -1));
+    else
+      $display("NOTE cycle %0d: %s", tag_cycle[a], what);
+  endtask
+
+  task automatic test_ordering();
+    int t_read, t_write, t_other, t_second;
+    item_t item;
+    rsp_ready_percent = 100;
+    column_running[0] = 1;
+
+    // a read and a reconstruction write of one group in one cycle
+    issue(PRED_PORT, release_item(0, 0, 5));
+    issue(FILTER_PORT, release_item(0, 0, 5));
+    settle();
+    issue(RECON_PORT, recon_item(0, 0, 5));
+    settle();
+    t_read = new_tag();
+    t_write = new_tag();
+    issue(PRED_PORT, read_item(0, 0, 5, 0), t_read, 1);
+    issue(RECON_PORT, recon_item(0, 0, 5), t_write);
+    settle();
+    expect_same_cycle(t_read, t_write, "read and reconstruction write of one group in one cycle");
+
+    // the waiting write is invisible to both readers
+    issue(FILTER_PORT, read_item(0, 0, 5, 0), -1, 1);
+    issue(PRED_PORT, read_item(0, 0, 5, 0), -1, 1);
+    settle();
+
+    // filter read and write in one request, and a read right behind a write
+    item = read_item(0, 0, 5, 0);
+    item.request.write = 1;
+    item.request.data = stimulus.record();
+    issue(FILTER_PORT, item);
+    issue(FILTER_PORT, read_item(0, 0, 5, 0));
+    item = filter_write_item(0, 0, 5);
+    issue(FILTER_PORT, item);
+    issue(FILTER_PORT, read_item(0, 0, 5, 0));
+    settle();
+
+    // both releases let the waiting write through; both readers then read
+    // it in one cycle, and prediction wins the macro
+    issue(PRED_PORT, release_item(0, 0, 5));
+    issue(FILTER_PORT, release_item(0, 0, 5));
+    t_read = new_tag();
+    t_other = new_tag();
+    issue(PRED_PORT, read_item(0, 0, 5, 0), t_read);
+    issue(FILTER_PORT, read_item(0, 0, 5, 0), t_other);
+    settle();
+    expect_same_cycle(t_read, t_other, "prediction and filter reads of one group in one cycle");
+    t_read = new_tag();
+    t_other = new_tag();
+    issue(PRED_PORT, read_item(0, 0, 5, 0), t_read, 1);
+    issue(FILTER_PORT, read_item(0, 0, 5, 0), t_other);
+    settle();
+    expect_same_cycle(t_read, t_other, "prediction and filter ask for one macro in one cycle");
+
+    // forwarding of a write that is visible but not yet in the macros
+    issue(PRED_PORT, release_item(0, 0, 9));
+    issue(FILTER_PORT, release_item(0, 0, 9));
+    settle();
+    t_write = new_tag();
+    t_read = new_tag();
+    issue(RECON_PORT, recon_item(0, 0, 9), t_write);
+    item = read_item(0, 0, 9, 0);
+    item.gap = 1;
+    issue(PRED_PORT, item, t_read);
+    issue(FILTER_PORT, item);
+    settle();
+    if (tag_cycle[t_read] - tag_cycle[t_write] > 2)
+      fail("ordering case not reached: read right behind a write");
+
+    // a release of a clear bit waits for the next write and holds its port
+    issue(PRED_PORT, release_item(0, 0, 9));
+    settle();
+    issue(PRED_PORT, release_item(0, 0, 9));
+    t_read = new_tag();
+    issue(PRED_PORT, read_item(0, 0, 20, 0), t_read);
+    issue(FILTER_PORT, read_item(0, 0, 5, 0), -1, 1);
+    wait_cycles(30);
+    if (tag_response.exists(t_read))
+      fail("a prediction read overtook a waiting release on its port");
+    issue(FILTER_PORT, release_item(0, 0, 9));
+    wait_cycles(20);
+    if (tag_response.exists(t_read))
+      fail("a release of a clear bit did not wait for the next write");
+    t_write = new_tag();
+    issue(RECON_PORT, recon_item(0, 0, 9), t_write);
+    settle();
+    if (!tag_response.exists(t_read) || tag_response[t_read] <= tag_cycle[t_write])
+      fail("the read behind a waiting release did not follow the write that ended the wait");
+    issue(FILTER_PORT, read_item(0, 0, 9, 1));
+    settle();
+
+    // two writes of one group: the second waits for both readers
+    issue(PRED_PORT, release_item(0, 0, 40));
+    issue(FILTER_PORT, release_item(0, 0, 40));
+    settle();
+    issue(RECON_PORT, recon_item(0, 0, 40));
+    issue(RECON_PORT, recon_item(0, 0, 40));
+    settle();
+    issue(PRED_PORT, read_item(0, 0, 40, 0));
+    issue(FILTER_PORT, read_item(0, 0, 40, 0));
+    issue(PRED_PORT, release_item(0, 0, 40));
+    settle();
+    issue(FILTER_PORT, read_item(0, 0, 40, 0));
+    issue(FILTER_PORT, release_item(0, 0, 40));
+    settle();
+    issue(PRED_PORT, read_item(0, 0, 40, 0));
+    issue(FILTER_PORT, read_item(0, 0, 40, 0));
+    settle();
+
+    // release_ctu waits until every bit it covers is set
+    issue(PRED_PORT, release_item(0, 0, 64, 32));
+    issue(FILTER_PORT, release_item(0, 0, 64, 32));
+    settle();
+    for (int g = 64; g < 80; g++)
+      issue(RECON_PORT, recon_item(0, 0, g));
+    settle();
+    t_read = new_tag();
+    issue(PRED_PORT, release_item(0, 0, 64, 32));
+    issue(PRED_PORT, read_item(0, 0, 64, 0), t_read);
+    wait_cycles(30);
+    if (tag_response.exists(t_read))
+      fail("release_ctu did not wait for every bit it covers");
+    for (int g = 80; g < 96; g++)
+      issue(RECON_PORT, recon_item(0, 0, g));
+    wait_idle_except_pred();
+    issue(FILTER_PORT, release_item(0, 0, 64, 32));
+    issue(RECON_PORT, recon_item(0, 0, 64));
+    settle();
+
+    // halves of the left column
+    issue(RECON_PORT, recon_item(1, 0, 3));
+    settle();
+    issue(PRED_PORT, read_item(1, 1, 3, 0));
+    issue(FILTER_PORT, read_item(1, 1, 3, 0));
+    issue(RECON_PORT, recon_item(1, 1, 3));
+    settle();
+    issue(PRED_PORT, read_item(1, 0, 3, 0));
+    issue(PRED_PORT, release_item(1, 0, 3));
+    issue(FILTER_PORT, release_item(1, 0, 3));
+    settle();
+    issue(PRED_PORT, read_item(1, 0, 3, 0));
+    issue(FILTER_PORT, read_item(1, 0, 3, 0));
+    settle();
+
+    // protocol errors, still executed
+    item = read_item(1, 1, 3, 0);
+    item.request.group = 9'h023;
+    issue(PRED_PORT, item);
+    issue(FILTER_PORT, release_item(0, 0, 500, 21));
+    issue(PRED_PORT, make_item(blank_request()));
+    issue(FILTER_PORT, make_item(blank_request()));
+    settle();
+    snapshot_check();
+    apb_expect(ERRORS_ADDRESS, 32'h0000_0003, "ERRORS");
+    apply_control(32'h0000_010F);
+    snapshot_check();
+    apb_expect(ERRORS_ADDRESS, 0, "ERRORS after clear");
+    column_running[0] = 0;
+  endtask
+
+  task automatic wait_idle_except_pred();
+    while (agents[0][RECON_PORT].busy() || agents[0][FILTER_PORT].busy())
+      @(posedge clk);
+    wait_cycles(4);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Figures and the end of a run
+  // ---------------------------------------------------------------------
+
+  task automatic report_figures();
+    int port_cycles = 0;
+    int measured = 0;
+    int port_max[3] = '{0, 0, 0};
+    int all_busy = -1;
+    int edge_rate = -1;
+    foreach (bursts[tag]) begin
+      burst_stat b = bursts[tag];
+      if (b.fetch) begin
+        if (b.responses == b.size && b.first >= 0) begin
+          int rate = int'((longint'(b.size) * 1000) / (b.last_response - b.first + 1));
+          if (rate > edge_rate)
+            edge_rate = rate;
+        end
+      end else if (b.transfers == 32 && b.isolated) begin
+        int span = int'(b.last - b.first + 1);
+        measured++;
+        if (span > port_cycles)
+          port_cycles = span;
+        if (span > port_max[b.port])
+          port_max[b.port] = span;
+      end
+    end
+    for (int col = 0; col < COLUMNS; col++)
+      if (busy_cycles[col] > 0) begin
+        int rate = int'((busy_transfers[col] * 1000) / busy_cycles[col]);
+        if (all_busy < 0 || rate < all_busy)
+          all_busy = rate;
+      end
+    if (measured == 0)
+      fail("no CTU burst ran alone on its partition, so ctu_port_cycles was not measured");
+    if (all_busy < 0)
+      fail("no cycle had all ports of a partition busy");
+    if (edge_rate < 0)
+      fail("no edge fetch completed, so the edge-store read rate was not measured");
+    $display("NOTE %0d isolated CTU bursts; longest on reconstruction %0d, prediction %0d, filter %0d cycles",
+             measured, port_max[RECON_PORT], port_max[PRED_PORT], port_max[FILTER_PORT]);
+    $display("FIGURE ctu_port_cycles %0d", port_cycles);
+    $display("FIGURE all_busy_groups_per_cycle_x1000 %0d", all_busy);
+    $display("FIGURE edge_groups_per_cycle_x1000 %0d", edge_rate);
+  endtask
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    $display("NOTE test %s seed %0d: %0d cycles, %0t simulated", test_name, seed, cycle, $realtime);
+    if (errors != 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // end of a run: nothing may still be owed or arrive unasked
+  task automatic drain();
+    wait_cycles(40);
+    for (int col = 0; col < COLUMNS; col++) begin
+      if (!column_idle(col))
+        fail($sformatf("column %0d still has requests or responses outstanding at the end", col));
+    end
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    stimulus = new(seed);
+    noise = new(seed * 7919 + 13);
+    reset_all();
+    case (test_name)
+      "workload": test_workload();
+      "filter_lag": test_filter_lag();
+      "quadrants": test_quadrants();
+      "pictures": test_pictures();
+      "tile_edges": test_tile_edges();
+      "streaming": test_streaming();
+      "main_reset": test_main_reset();
+      "apb": test_apb();
+      "short_rows": test_short_rows();
+      "ordering": test_ordering();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    drain();
+    finish_run();
+  end
+
+endmodule
