@@ -24,19 +24,19 @@ $(BUILD)/$(1)/1_floorplan.inputs: $$(FLOW_NETLIST.$(1)) $$(FLOW_SDC.$(1)) $(flow
 	$$(call content_stamp,$$(filter-out flow-inputs,$$^))
 
 $(BUILD)/$(1)/1_floorplan.odb: $(BUILD)/$(1)/1_floorplan.inputs
-	$$(call flow_env,$(1)) $$(flow_env.$(1)) NETLIST=$$(FLOW_NETLIST.$(1)) $$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/1_floorplan.log
+	$$(call flow_env,$(1)) $$(flow_env.$(1)) NETLIST=$$(FLOW_NETLIST.$(1)) $$(PNR) -exit flow/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/1_floorplan.log
 
 $(BUILD)/$(1)/2_grid.inputs: $(BUILD)/$(1)/1_floorplan.odb $(flow_common) flow/grid.tcl flow/$(1)/settings.tcl flow/$(1)/grid.tcl flow/$(1)/pins.tcl flow-inputs
 	$$(call content_stamp,$$(filter-out flow-inputs,$$^))
 
 $(BUILD)/$(1)/2_grid.odb: $(BUILD)/$(1)/2_grid.inputs
-	$$(call flow_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/1_floorplan.odb $$(PNR) flow/grid.tcl 2>&1 | tee $(BUILD)/$(1)/2_grid.log
+	$$(call flow_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/1_floorplan.odb $$(PNR) -exit flow/grid.tcl 2>&1 | tee $(BUILD)/$(1)/2_grid.log
 
 $(BUILD)/$(1)/3_place.inputs: $(BUILD)/$(1)/2_grid.odb $(flow_common) flow/place.tcl flow/scan.tcl flow/$(1)/settings.tcl flow-inputs
 	$$(call content_stamp,$$(filter-out flow-inputs,$$^))
 
 $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v &: $(BUILD)/$(1)/3_place.inputs
-	$$(call flow_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/2_grid.odb $$(PNR) flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/3_place.log
+	$$(call flow_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/2_grid.odb $$(PNR) -exit flow/place.tcl 2>&1 | tee $(BUILD)/$(1)/3_place.log
 
 $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/placed.def scripts/check_floorplan.tcl flow/$(1)/settings.tcl
 	LEVEL=$(1) DEF=$$< TECH_TCL=$(FLOW_TECH) $$(flow_env.$(1)) openroad -exit -no_init scripts/check_floorplan.tcl > $$@.new 2>&1 || { grep -E "^(FAIL|Error)" $$@.new; exit 1; }
@@ -60,13 +60,36 @@ $(eval $(call flow_level,line_store,$(abstract_views),1800))
 # Abstract of the placed partition: the LEF, then each corner's timing view in a session of its own
 $(abstract)/tile_column.lef: $(BUILD)/tile_column/3_place.odb flow/abstract.tcl
 	mkdir -p $(abstract)
-	$(call flow_env,tile_column) VIEW=lef $(PNR) flow/abstract.tcl 2>&1 | tee $(abstract)/lef.log
+	$(call flow_env,tile_column) VIEW=lef $(PNR) -exit flow/abstract.tcl 2>&1 | tee $(abstract)/lef.log
 
 $(abstract)/tile_column_%.lib: $(BUILD)/tile_column/3_place.odb flow/abstract.tcl $(FLOW_SDC.tile_column)
 	mkdir -p $(abstract)
-	$(call flow_env,tile_column) VIEW=$* $(PNR) flow/abstract.tcl 2>&1 | tee $(abstract)/$*.log
+	$(call flow_env,tile_column) VIEW=$* $(PNR) -exit flow/abstract.tcl 2>&1 | tee $(abstract)/$*.log
 
 .PHONY: tile_column-abstract floorplan place
 tile_column-abstract: $(abstract_views)
 floorplan: tile_column-floorplan line_store-floorplan
 place: tile_column-place line_store-place
+
+# The floorplan check must fail on the bad layouts, with each expected fault
+floorplan_cases := tests/cases/floorplan_bad
+
+.PHONY: floorplan-check-test
+floorplan-check-test: $(FLOW_TECH) scripts/check_floorplan.tcl
+	mkdir -p $(BUILD)/tests
+	for level in tile_column line_store; do \
+	  log=$(BUILD)/tests/floorplan_bad_$$level.txt; \
+	  if LEVEL=$$level DEF=$(floorplan_cases)/$$level.def TECH_TCL=$(FLOW_TECH) BLOCK_LEFS=$(floorplan_cases)/tile_column.lef \
+	      openroad -exit -no_init scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "floorplan check passed the bad $$level layout"; exit 1; \
+	  fi; \
+	  grep -q "^floorplan check: .* faults$$" $$log || { echo "floorplan check did not finish on $$level"; tail $$log; exit 1; }; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $$log || { echo "missing in $$log: $$line"; exit 1; }; \
+	  done < $(floorplan_cases)/$$level.expected; \
+	  echo "floorplan check failed the bad $$level layout as expected"; \
+	done
+
+# CI: tile_column from synthesis through placement, its floorplan check, and the check's own test
+.PHONY: ci-flow
+ci-flow: floorplan-check-test tile_column-check

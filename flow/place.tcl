@@ -18,6 +18,10 @@ improve_placement
 check_placement
 check_macros $macro_orientations
 
+# New buffers and resized cells need their supply pins joined
+global_connect
+check_supplies {VDD VSS}
+
 estimate_parasitics -placement
 source [file join $flow_dir report.tcl]
 report_stage place [expr {[clock seconds] - $start}]

@@ -15,10 +15,13 @@ set top_signal_layer [dict get {tile_column M6 line_store M7} $level]
 set supply_only_layers [dict get {tile_column {} line_store {M8 M9}} $level]
 set max_tap_distance 30
 
-set faults 0
+# Each check prints its first ten faults and counts the rest
+set faults {}
 proc fail {check text} {
-  puts "FAIL $check: $text"
-  incr ::faults
+  dict incr ::faults $check
+  if {[dict get $::faults $check] <= 10} {
+    puts "FAIL $check: $text"
+  }
 }
 proc pass {check text} {
   puts "pass $check: $text"
@@ -79,11 +82,13 @@ proc overlaps_y {a b} {
   return [expr {[$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
 }
 if {[info exists partition_master]} {
-  set partitions [lmap inst $macros {expr {[[$inst getMaster] getName] eq $partition_master ? $inst : [continue]}}]
-  if {[llength $partitions] == 0} {
-    fail channels "no $partition_master is placed"
+  foreach name $partitions {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] eq "NONE"} {
+      fail channels "$name is not placed"
+    }
   }
-  foreach inst $partitions {
+  foreach inst [lmap inst $macros {expr {[[$inst getMaster] getName] eq $partition_master ? $inst : [continue]}}] {
     set box [$inst getBBox]
     set west [expr {[$box xMin] - [$die xMin] - [micron_dbu $west_region_width]}]
     set east [expr {[$die xMax] - [$box xMax]}]
@@ -120,17 +125,13 @@ foreach macro $macros {
     set cbox [$inst getBBox]
     if {[$cbox xMin] < [$box xMax] + $keepout && [$box xMin] - $keepout < [$cbox xMax]
         && [$cbox yMin] < [$box yMax] + $keepout && [$box yMin] - $keepout < [$cbox yMax]} {
-      if {$crowded < 10} {
-        fail keepout "[$inst getName] lies within $macro_halo um of [$macro getName]"
-      }
+      fail keepout "[$inst getName] lies within $macro_halo um of [$macro getName]"
       incr crowded
     }
   }
 }
 if {$crowded == 0} {
   pass keepout "no cell within $macro_halo um of [llength $macros] macros"
-} elseif {$crowded > 10} {
-  fail keepout "[expr {$crowded - 10}] more cells inside keep-outs"
 }
 
 # Pin sides and layers
@@ -195,18 +196,50 @@ foreach bterm [$block getBTerms] {
         }
       }
       if {$fault ne ""} {
-        if {$misplaced < 20} {
-          fail pins $fault
-        }
+        fail pins $fault
         incr misplaced
       }
     }
   }
 }
+
+# Pins must keep clear of the supply straps on their layer
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend straps [[$box getTechLayer] getName] $box
+      }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {![dict exists $straps $layer]} {
+        continue
+      }
+      foreach strap [dict get $straps $layer] {
+        if {[$box xMin] <= [$strap xMax] && [$strap xMin] <= [$box xMax]
+            && [$box yMin] <= [$strap yMax] && [$strap yMin] <= [$box yMax]} {
+          fail pins "[$bterm getName] overlaps a supply strap on $layer"
+          incr misplaced
+          break
+        }
+      }
+    }
+  }
+}
 if {$misplaced == 0} {
-  pass pins "[llength [$block getBTerms]] ports on their planned edges and layers"
-} elseif {$misplaced > 20} {
-  fail pins "[expr {$misplaced - 20}] more pins misplaced"
+  pass pins "[llength [$block getBTerms]] ports on their planned edges and layers, clear of the supply straps"
 }
 
 # Macro orientation: each pin edge faces a channel, and facing pin edges pair up
@@ -353,9 +386,7 @@ foreach inst $cells {
   if {[string match SDF* $master]} {
     dict set scan_flops $inst [clock_of $inst]
   } elseif {[regexp {^DFF} $master]} {
-    if {$plain_flops < 10} {
-      fail scan "[$inst getName] ($master) is not a scan flop"
-    }
+    fail scan "[$inst getName] ($master) is not a scan flop"
     incr plain_flops
   }
 }
@@ -379,7 +410,7 @@ foreach bterm [$block getBTerms] {
   set flops {}
   set clocks {}
   set net [$bterm getNet]
-  set end ""
+  set end "an open output"
   while {$net ne "NULL"} {
     set loads [lmap load [loads_of $net] {
       lassign $load kind object
@@ -456,7 +487,8 @@ foreach bterm [$block getBTerms] {
       lassign $source kind object
       if {($kind eq "port" && $object in $async_inputs)
           || ($kind eq "flop" && [dict exists $scan_flops $object] && [dict get $scan_flops $object] ne [dict get $scan_flops $last])} {
-        fail scan "$chain ends on [$last getName], which samples another clock domain or $object"
+        set what [expr {$kind eq "port" ? "the asynchronous input $object" : "[$object getName] of another clock domain"}]
+        fail scan "$chain ends on [$last getName], which samples $what"
         incr chain_faults
         break
       }
@@ -466,9 +498,6 @@ foreach bterm [$block getBTerms] {
 set off_chain [expr {[dict size $scan_flops] - [dict size $on_chain]}]
 if {$off_chain > 0} {
   fail scan "$off_chain scan flops are on no chain"
-}
-if {$plain_flops > 10} {
-  fail scan "[expr {$plain_flops - 10}] more flops are not scan flops"
 }
 if {$chains == 0} {
   fail scan "no scan_in port"
@@ -535,11 +564,6 @@ if {$high_wires > 0} {
 # Taps: every row that holds cells has taps close enough to each of them
 
 set taps {}
-set row_of {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict set row_of [$box yMin] {}
-}
 foreach inst $cells {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_WELLTAP"} {
@@ -564,20 +588,21 @@ foreach inst $cells {
     }
   }
   if {$nearest eq "" || [um $nearest] > $max_tap_distance} {
-    if {$untapped < 10} {
-      fail taps "[$inst getName] has no tap within $max_tap_distance um in its row"
-    }
+    fail taps "[$inst getName] has no tap within $max_tap_distance um in its row"
     incr untapped
   }
 }
 if {$untapped == 0} {
   pass taps "every cell within $max_tap_distance um of a tap in its row"
-} elseif {$untapped > 10} {
-  fail taps "[expr {$untapped - 10}] more cells without a tap"
 }
 
-if {$faults > 0} {
-  puts "floorplan check: $faults faults"
+if {[dict size $faults] > 0} {
+  dict for {check count} $faults {
+    if {$count > 10} {
+      puts "FAIL $check: $count faults in all"
+    }
+  }
+  puts "floorplan check: [tcl::mathop::+ {*}[dict values $faults]] faults"
   exit 1
 }
 puts "floorplan check: all passed"
