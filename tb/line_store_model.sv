@@ -178,6 +178,10 @@ package line_store_model_pkg;
     int unsigned filter_count;
     bit          range_error;
     bit          empty_error;
+    // left-column reads accepted while the write they return was not yet
+    // accepted, or could not be visible because the other reader had not
+    // yet released the write before it
+    int unsigned left_reads_ahead[2];
 
     function new(int index);
       this.index = index;
@@ -196,6 +200,7 @@ package line_store_model_pkg;
       filter_count = 0;
       range_error = 0;
       empty_error = 0;
+      left_reads_ahead = '{0, 0};
     endfunction
   endclass
 
@@ -287,6 +292,8 @@ package line_store_model_pkg;
         e.timed = timed;
         e.tag = tag;
         e.name = group_name(r.left, !r.ctu_odd, first);
+        if (r.left && (e.epoch >= c.groups[e.key].history.size() || c.groups[e.key].filter_epoch < e.epoch))
+          c.left_reads_ahead[0]++;
         c.pred_expected.push_back(e);
       end
       if (r.release_op)
@@ -324,6 +331,8 @@ package line_store_model_pkg;
         e.timed = timed;
         e.tag = tag;
         e.name = group_name(r.left, !r.ctu_odd, first);
+        if (r.left && (e.epoch >= s.history.size() || s.pred_epoch < e.epoch))
+          c.left_reads_ahead[1]++;
         c.filter_expected.push_back(e);
       end
 

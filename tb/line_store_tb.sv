@@ -37,6 +37,7 @@ module line_store_tb;
   bit     reset_seen = 1;
   bit     presetn_seen = 1;
   int     pclk_since_release = 0;
+  int     pclk_in_reset = 0;
   longint reset_release_cycle = -1;
 
   initial begin
@@ -66,6 +67,7 @@ module line_store_tb;
     pclk_cycle <= pclk_cycle + 1;
     presetn_seen <= !presetn;
     pclk_since_release <= presetn ? pclk_since_release + 1 : 0;
+    pclk_in_reset <= presetn ? 0 : pclk_in_reset + 1;
   end
 
   // Ports of the four partitions
@@ -206,6 +208,7 @@ module line_store_tb;
   bit            column_running[COLUMNS];
   bit            column_off[COLUMNS];
   int            rsp_ready_percent = 100;
+  bit            rsp_hold = 0;
   int            gap_percent = 0;
   bit            simple_reads = 0;
 
@@ -359,8 +362,8 @@ module line_store_tb;
       filter_req_group[col] = r.group;
       filter_req_data[col] = r.data[119:0];
 
-      pred_rsp_ready[col] = noise.chance(rsp_ready_percent);
-      filter_rsp_ready[col] = noise.chance(rsp_ready_percent);
+      pred_rsp_ready[col] = !rsp_hold && noise.chance(rsp_ready_percent);
+      filter_rsp_ready[col] = !rsp_hold && noise.chance(rsp_ready_percent);
     end
   endtask
 
@@ -387,7 +390,7 @@ module line_store_tb;
           b.transfers++;
       end
     end
-    if (busy_window[col])
+    if (busy_window[col] && recon_valid[col] && pred_req_valid[col] && filter_req_valid[col])
       busy_transfers[col]++;
     case (port)
       RECON_PORT: model.recon_write(col, item.request);
@@ -589,12 +592,14 @@ module line_store_tb;
   // APB master and monitor
   // ---------------------------------------------------------------------
 
+  // The pclk domain may take two cycles to enter reset after presetn falls,
+  // as its synchronizer does; from then on apb_pready must be low.
   initial begin : apb_monitor
     forever begin
       @(negedge pclk);
       #2.5;
-      if (presetn_seen && pclk_cycle > 4 && apb_pready !== 1'b0)
-        fail("apb_pready is not low while presetn is low");
+      if (pclk_in_reset > 2 && pclk_cycle > 4 && apb_pready !== 1'b0)
+        fail("apb_pready is not low while the pclk domain is in reset");
       if (!presetn_seen && pclk_cycle > 4 && $isunknown({apb_pready, apb_pslverr}))
         fail("apb_pready or apb_pslverr is unknown");
     end
@@ -1430,6 +1435,7 @@ module line_store_tb;
     $display("NOTE filter %0d CTUs behind the pipe", lag);
     start_decode(pictures, lag);
     wait_columns();
+    expect_reads_ahead(0);
   endtask
 
   task automatic test_quadrants();
@@ -1500,6 +1506,43 @@ module line_store_tb;
              recon_stall_max[0], recon_stall_max[1], recon_stall_max[2], recon_stall_max[3]);
     if (recon_stall_max[2] < 16)
       fail("column 2 never waited on a fifth edge-store row");
+  endtask
+
+  // Left-column reads that met a write not yet visible: they must wait
+  // rather than return the column of two CTUs back
+  task automatic expect_reads_ahead(int reader);
+    int unsigned total = 0;
+    for (int col = 0; col < COLUMNS; col++)
+      total += model.column[col].left_reads_ahead[reader];
+    $display("NOTE %0d %s left-column reads met the write they return not yet visible", total,
+             reader == 0 ? "prediction" : "filter");
+    if (total == 0)
+      fail($sformatf("no %s left-column read met the write it returns not yet visible",
+                     reader == 0 ? "prediction" : "filter"));
+  endtask
+
+  // Responses held back for long stretches: request ports must stop once
+  // their response buffers fill, and nothing may be lost or reordered
+  task automatic test_backpressure();
+    picture_t pictures[$];
+    picture_t p;
+    rsp_ready_percent = 40;
+    gap_percent = 20;
+    p = make_picture(3, 3);
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
+    p = make_picture(4, 2);
+    p.ctu_groups = 16;
+    p.last_row_groups = 16;
+    p.filter_edge = '{0, 1, 1, 0};
+    pictures.push_back(p);
+    start_decode(pictures, 1);
+    while (column_running[0] || column_running[1] || column_running[2] || column_running[3]) begin
+      wait_cycles(250);
+      rsp_hold = 1;
+      wait_cycles(60);
+      rsp_hold = 0;
+    end
   endtask
 
   task automatic test_streaming();
@@ -1708,7 +1751,7 @@ module line_store_tb;
     expect_same_cycle(t_read, t_write, "read and reconstruction write of one group in one cycle");
 
     // the waiting write is invisible to both readers
-    issue(FILTER_PORT, read_item(0, 0, 5, 0), -1, 1);
+    issue(FILTER_PORT, read_item(0, 0, 5, 0));
     issue(PRED_PORT, read_item(0, 0, 5, 0), -1, 1);
     settle();
 
@@ -1718,8 +1761,11 @@ module line_store_tb;
     item.request.data = stimulus.record();
     issue(FILTER_PORT, item);
     issue(FILTER_PORT, read_item(0, 0, 5, 0));
-    item = filter_write_item(0, 0, 5);
+    item = read_item(0, 0, 5, 0);
+    item.request.write = 1;
+    item.request.data = stimulus.record();
     issue(FILTER_PORT, item);
+    issue(FILTER_PORT, filter_write_item(0, 0, 5));
     issue(FILTER_PORT, read_item(0, 0, 5, 0));
     settle();
 
@@ -1932,6 +1978,7 @@ module line_store_tb;
       "pictures": test_pictures();
       "tile_edges": test_tile_edges();
       "streaming": test_streaming();
+      "backpressure": test_backpressure();
       "main_reset": test_main_reset();
       "apb": test_apb();
       "short_rows": test_short_rows();
