@@ -1,0 +1,88 @@
+# Tool commands, and the synthesis and equivalence rules
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+TOOL_THREADS ?= 4
+
+# The technology set-up comes in through tech/tech.mk, read after this file,
+# so these rules name its outputs directly and expand its lists late.
+SETUP_FILES := $(BUILD)/tech/tech.tcl $(BUILD)/tech/rc.tcl $(BUILD)/tech/tech.vars.mk
+
+# RTL files of a level, as its design description lists them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Synthesis
+#
+# Each level is built on its own. line_store keeps tile_column as a black box
+# with the ports of its RTL until SYNTH_BLOCK_LIBS.line_store names the
+# partition's slow-corner view.
+
+SYNTH_BLACKBOX.line_store := tile_column
+SYNTH_BLOCK_LIBS.line_store ?=
+
+define synth_level
+
+$(BUILD)/synth/$(1)/synth.inputs: tools/synth.tcl constraints/$(1).sdc constraints/$(1)_func.sdc designs/$(1).json \
+		$(call design_files,$(1)) $(SETUP_FILES) $(SYNTH_BLOCK_LIBS.$(1))
+	$$(call content_stamp,$$^)
+
+$(BUILD)/synth/$(1)/synth.v: $(BUILD)/synth/$(1)/synth.inputs
+	rm -rf $$(@D)/stages $$(@D)/source
+	mkdir -p $$(@D)/source
+	cp --parents $(call design_files,$(1)) $$(@D)/source/
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_BLACKBOX="$(SYNTH_BLACKBOX.$(1))" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS.$(1))" \
+		$(SYNTH) tools/synth.tcl $(1) $(BUILD)/tech/tech.tcl constraints/$(1)_func.sdc $$(@D) \
+		$(addprefix $(BUILD)/synth/$(1)/source/,$(call design_files,$(1))) 2>&1 | tee $$(@D)/synth.log
+	@grep 'FLOW-040' $$(@D)/synth.log
+	@cat $$(@D)/counts.txt
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/synth/$(1)/synth.v
+
+endef
+
+$(foreach level,tile_column line_store,$(eval $(call synth_level,$(level))))
+
+.PHONY: synth
+synth: synth-tile_column synth-line_store
+
+# Equivalence
+#
+# The reference is the RTL as the synthesis tool reads it, word by word, and
+# the synthesis stages guide the proof. A synthesized netlist is proved against
+# the copy of the RTL that it was built from. Only exit 0 of the prover passes.
+
+EQ_CLOCKS.tile_column := clk
+EQ_CLOCKS.line_store := clk pclk
+
+eq_env = SYNTH=$(SYNTH) EQCHECK=$(EQCHECK) EQ_LIBS="$(LIBS_SS)" EQ_CLOCKS="$(EQ_CLOCKS.$(1))" \
+	EQ_THREADS=$(TOOL_THREADS) EQ_BLACKBOX="$(SYNTH_BLACKBOX.$(1))"
+
+define eq_synth_level
+
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $(BUILD)/synth/$(1)/synth.v
+	$$(call eq_env,$(1)) EQ_HINTS=$(BUILD)/synth/$(1)/stages \
+		tools/eqcheck/prove.sh $(BUILD)/eqcheck/synth_$(1) $(1) $$< $(addprefix $(BUILD)/synth/$(1)/source/,$(call design_files,$(1)))
+
+endef
+
+$(foreach level,tile_column line_store,$(eval $(call eq_synth_level,$(level))))
+
+.PHONY: eqcheck
+eqcheck: eqcheck-tile_column eqcheck-line_store
+
+# The layout's last netlist of tile_column against the RTL, in functional
+# operation: scan_en is held low, and the scan outputs, which the layout
+# rewires, are compared on neither side.
+
+CI_EQCHECK_NETLIST ?= $(BUILD)/tile_column/placed.v
+
+.PHONY: ci-eqcheck
+ci-eqcheck: $(SETUP_FILES)
+	$(call eq_env,tile_column) EQ_HOLD="scan_en=0" EQ_REMOVE="scan_out" \
+		$(if $(wildcard $(BUILD)/synth/tile_column/stages),EQ_HINTS=$(BUILD)/synth/tile_column/stages) \
+		tools/eqcheck/prove.sh $(BUILD)/eqcheck/ci_tile_column tile_column $(CI_EQCHECK_NETLIST) $(call design_files,tile_column)
