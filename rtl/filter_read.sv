@@ -1,7 +1,9 @@
 // Filter read pipeline after the issue cycle. Reconstruction fields are
 // forwarded from the write queue and filter fields from the filter write
 // buffer, each from its own youngest match, so one response can mix
-// forwarded and stored fields.
+// forwarded and stored fields. Matches are made in the issue cycle and the
+// entries are read in the alignment cycle; neither buffer can reuse a
+// matched entry before then.
 module filter_read #(
   parameter int QUEUE_DEPTH = 4
 ) (
@@ -34,11 +36,11 @@ module filter_read #(
 );
 
   // macro access stage
-  logic access_valid;
-  logic access_left;
-  logic access_parity;
-  logic access_queue_hit;
-  logic access_buffer_hit;
+  logic                   access_valid;
+  logic                   access_left;
+  logic                   access_parity;
+  logic [QUEUE_DEPTH-1:0] access_queue_select;
+  logic [1:0]             access_buffer_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -52,23 +54,15 @@ module filter_read #(
     if (issue) begin
       access_left <= issue_left;
       access_parity <= issue_parity;
-      access_queue_hit <= |queue_match;
-      access_buffer_hit <= |buffer_match;
-      queue_select <= queue_match;
-      buffer_select <= buffer_match;
+      access_queue_select <= queue_match;
+      access_buffer_select <= buffer_match;
     end
   end
 
   // alignment stage
-  logic         align_valid;
-  logic         align_left;
-  logic         align_parity;
-  logic         align_queue_hit;
-  logic         align_buffer_hit;
-  logic [309:0] forward_recon;
-  logic [119:0] forward_filter;
-  logic         recon_clk;
-  logic         filter_clk;
+  logic align_valid;
+  logic align_left;
+  logic align_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -82,34 +76,12 @@ module filter_read #(
     if (access_valid) begin
       align_left <= access_left;
       align_parity <= access_parity;
-      align_queue_hit <= access_queue_hit;
-      align_buffer_hit <= access_buffer_hit;
+      queue_select <= access_queue_select;
+      buffer_select <= access_buffer_select;
     end
   end
 
-  clock_gate u_recon_gate (
-    .clk       (clk),
-    .enable    (access_valid && access_queue_hit),
-    .scan_en   (scan_en),
-    .gated_clk (recon_clk)
-  );
-
-  clock_gate u_filter_gate (
-    .clk       (clk),
-    .enable    (access_valid && access_buffer_hit),
-    .scan_en   (scan_en),
-    .gated_clk (filter_clk)
-  );
-
-  always_ff @(posedge recon_clk) begin
-    forward_recon <= queue_record;
-  end
-
-  always_ff @(posedge filter_clk) begin
-    forward_filter <= buffer_record;
-  end
-
-  // field alignment; forward_recon is meta[69:0] over pend
+  // field alignment; a queue record is meta[69:0] over pend
   logic [239:0] pend;
   logic [69:0]  meta;
   logic [119:0] filter_fields;
@@ -125,12 +97,12 @@ module filter_read #(
       meta = above_meta[align_parity][69:0];
       filter_fields = above_filter[align_parity];
     end
-    if (align_queue_hit) begin
-      pend = forward_recon[239:0];
-      meta = forward_recon[309:240];
+    if (queue_select != '0) begin
+      pend = queue_record[239:0];
+      meta = queue_record[309:240];
     end
-    if (align_buffer_hit) begin
-      filter_fields = forward_filter;
+    if (buffer_select != '0) begin
+      filter_fields = buffer_record;
     end
     response = {meta, filter_fields, pend};
   end

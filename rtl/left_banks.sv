@@ -98,7 +98,7 @@ module left_banks (
     .reset      (reset),
     .scan_en    (scan_en),
     .write      (recon_write),
-    .write_row  (recon_address),
+    .write_row  (fetch_go ? fetch_word : write_word),
     .write_data (record[345:320]),
     .read       (pred_go),
     .read_row   (pred_word),

@@ -2,10 +2,8 @@
 // bits of the left column. Bits are kept in blocks of 32 groups: the 16
 // blocks of the above row and the two halves of the left column. A port
 // looks up its whole block so that a range release is checked and cleared
-// in one cycle; the write queue looks up one bit per entry.
-module pending_bits #(
-  parameter int ENTRIES = 4
-) (
+// in one cycle; the write queue looks up the group of the write it takes.
+module pending_bits (
   input  logic                    clk,
   input  logic                    reset,
 
@@ -23,9 +21,10 @@ module pending_bits #(
   input  logic [5:0]              fetch_word,
   output logic                    fetch_pred,
 
-  input  logic [ENTRIES-1:0]      entry_left,
-  input  logic [ENTRIES-1:0][8:0] entry_index,
-  output logic [ENTRIES-1:0]      entry_pending,
+  input  logic                    push_left,
+  input  logic [8:0]              push_index,
+  output logic                    push_pred,
+  output logic                    push_filter,
 
   input  logic                    set_valid,
   input  logic                    set_left,
@@ -53,20 +52,14 @@ module pending_bits #(
   assign write_busy = busy[write_word[5]][write_word[4:0]];
   assign fetch_pred = pred_side[fetch_word[5]][fetch_word[4:0]];
 
-  // queue lookups
-  logic [15:0][31:0] any_above;
-  logic [1:0][31:0]  any_side;
-
-  assign any_above = pred_above | filter_above;
-  assign any_side = pred_side | filter_side;
-
+  // queue lookup
   always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (entry_left[entry]) begin
-        entry_pending[entry] = any_side[entry_index[entry][5]][entry_index[entry][4:0]];
-      end else begin
-        entry_pending[entry] = any_above[entry_index[entry][8:5]][entry_index[entry][4:0]];
-      end
+    if (push_left) begin
+      push_pred = pred_side[push_index[5]][push_index[4:0]];
+      push_filter = filter_side[push_index[5]][push_index[4:0]];
+    end else begin
+      push_pred = pred_above[push_index[8:5]][push_index[4:0]];
+      push_filter = filter_above[push_index[8:5]][push_index[4:0]];
     end
   end
 
@@ -156,7 +149,8 @@ module pending_bits #(
   end
 
   set_meets_clear: assert property (@(posedge clk) disable iff (reset)
-    !(set_valid && (set_left ? any_side[set_index[5]][set_index[4:0]] : any_above[set_index[8:5]][set_index[4:0]])));
+    !(set_valid && (set_left ? pred_side[set_index[5]][set_index[4:0]] || filter_side[set_index[5]][set_index[4:0]]
+                             : pred_above[set_index[8:5]][set_index[4:0]] || filter_above[set_index[8:5]][set_index[4:0]])));
   busy_set_once: assert property (@(posedge clk) disable iff (reset)
     !(busy_set && (busy_block & busy_set_mask) != '0));
 

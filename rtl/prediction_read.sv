@@ -1,7 +1,9 @@
 // Prediction read pipeline after the issue cycle. The youngest visible
-// queue entry of the group is matched in the issue cycle, its data is
-// selected while the macros are read, and the response is aligned from
-// either source into the response buffer a cycle later.
+// queue entry of the group is matched in the issue cycle and its data is
+// taken in the alignment cycle, two cycles later. The entry cannot be
+// overwritten before then: it retires at the earliest in the cycle after
+// the read, because the read holds the macros it would write, and its slot
+// takes a new write only in the cycle after that.
 module prediction_read #(
   parameter int QUEUE_DEPTH = 4
 ) (
@@ -29,10 +31,10 @@ module prediction_read #(
 );
 
   // macro access stage
-  logic access_valid;
-  logic access_left;
-  logic access_parity;
-  logic access_hit;
+  logic                   access_valid;
+  logic                   access_left;
+  logic                   access_parity;
+  logic [QUEUE_DEPTH-1:0] access_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -46,18 +48,14 @@ module prediction_read #(
     if (issue) begin
       access_left <= issue_left;
       access_parity <= issue_parity;
-      access_hit <= |match;
-      select <= match;
+      access_select <= match;
     end
   end
 
   // alignment stage
-  logic         align_valid;
-  logic         align_left;
-  logic         align_parity;
-  logic         align_hit;
-  logic [185:0] forward;
-  logic         forward_clk;
+  logic align_valid;
+  logic align_left;
+  logic align_parity;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -71,19 +69,8 @@ module prediction_read #(
     if (access_valid) begin
       align_left <= access_left;
       align_parity <= access_parity;
-      align_hit <= access_hit;
+      select <= access_select;
     end
-  end
-
-  clock_gate u_forward_gate (
-    .clk       (clk),
-    .enable    (access_valid && access_hit),
-    .scan_en   (scan_en),
-    .gated_clk (forward_clk)
-  );
-
-  always_ff @(posedge forward_clk) begin
-    forward <= forward_record;
   end
 
   logic [185:0] stored;
@@ -96,7 +83,7 @@ module prediction_read #(
       stored = {above_meta[align_parity], above_high[align_parity][119:100], above_high[align_parity][79:60],
                 above_high[align_parity][39:0]};
     end
-    response = align_hit ? forward : stored;
+    response = (select != '0) ? forward_record : stored;
   end
 
   response_buffer #(

@@ -30,15 +30,15 @@ module response_buffer #(
   logic [WIDTH-1:0]        spare_data [SPARE];
   logic                    pop;
   logic                    out_free;
-  logic                    from_spare;
+  logic                    any_stored;
   logic                    to_spare;
   logic                    out_load;
 
   assign pop = out_valid & out_ready;
-  assign out_free = !out_valid | pop;
-  assign from_spare = out_free & (stored != '0);
-  assign to_spare = in_valid & !(out_free & (stored == '0));
-  assign out_load = out_free & ((stored != '0) | in_valid);
+  assign out_free = !out_valid | out_ready;
+  assign any_stored = stored != '0;
+  assign to_spare = in_valid & !(out_free & !any_stored);
+  assign out_load = out_free & (any_stored | in_valid);
   assign space = credits != '0;
 
   function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
@@ -47,6 +47,24 @@ module response_buffer #(
     end
     return pointer + 1'b1;
   endfunction
+
+  // The next state is worked out for both outcomes of the output handshake,
+  // which then only selects, because out_ready arrives late from the port.
+  logic [CREDIT_BITS-1:0]  credits_held;
+  logic [CREDIT_BITS-1:0]  credits_popped;
+  logic [CREDIT_BITS-1:0]  stored_held;
+  logic [CREDIT_BITS-1:0]  stored_freed;
+  logic [POINTER_BITS-1:0] read_freed;
+  logic [POINTER_BITS-1:0] write_held;
+  logic [POINTER_BITS-1:0] write_freed;
+
+  assign credits_held = credits - CREDIT_BITS'(reserve);
+  assign credits_popped = credits_held + 1'b1;
+  assign stored_held = stored + CREDIT_BITS'(in_valid);
+  assign stored_freed = stored - CREDIT_BITS'(any_stored && !in_valid);
+  assign read_freed = any_stored ? advance(read_pointer) : read_pointer;
+  assign write_held = in_valid ? advance(write_pointer) : write_pointer;
+  assign write_freed = (in_valid && any_stored) ? advance(write_pointer) : write_pointer;
 
   // credits and pointers
   always_ff @(posedge clk) begin
@@ -57,17 +75,11 @@ module response_buffer #(
       write_pointer <= '0;
       out_valid <= 1'b0;
     end else begin
-      credits <= credits - CREDIT_BITS'(reserve) + CREDIT_BITS'(pop);
-      stored <= stored + CREDIT_BITS'(to_spare) - CREDIT_BITS'(from_spare);
-      if (from_spare) begin
-        read_pointer <= advance(read_pointer);
-      end
-      if (to_spare) begin
-        write_pointer <= advance(write_pointer);
-      end
-      if (out_free) begin
-        out_valid <= (stored != '0) | in_valid;
-      end
+      credits <= pop ? credits_popped : credits_held;
+      stored <= out_free ? stored_freed : stored_held;
+      read_pointer <= out_free ? read_freed : read_pointer;
+      write_pointer <= out_free ? write_freed : write_held;
+      out_valid <= out_free ? any_stored || in_valid : 1'b1;
     end
   end
 
@@ -82,7 +94,7 @@ module response_buffer #(
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= (stored != '0) ? spare_data[read_pointer] : in_data;
+    out_data <= any_stored ? spare_data[read_pointer] : in_data;
   end
 
   // overflow entries

@@ -246,9 +246,8 @@ module tile_column #(
   );
 
   // pending bits
-  logic [QUEUE_DEPTH-1:0]      entry_left;
-  logic [QUEUE_DEPTH-1:0][8:0] entry_index;
-  logic [QUEUE_DEPTH-1:0]      entry_pending;
+  logic                        push_pred_pending;
+  logic                        push_filter_pending;
   logic                        set_valid;
   logic                        set_left;
   logic [8:0]                  set_index;
@@ -258,9 +257,7 @@ module tile_column #(
   logic [5:0]                  fetch_write_word;
   logic [465:0]                fetch_write_data;
 
-  pending_bits #(
-    .ENTRIES (QUEUE_DEPTH)
-  ) u_pending (
+  pending_bits u_pending (
     .clk                (clk),
     .reset              (reset),
     .pred_left          (pred_left),
@@ -274,9 +271,10 @@ module tile_column #(
     .write_busy         (filter_write_busy),
     .fetch_word         (fetch_word),
     .fetch_pred         (fetch_pred_pending),
-    .entry_left         (entry_left),
-    .entry_index        (entry_index),
-    .entry_pending      (entry_pending),
+    .push_left          (queue_push_left),
+    .push_index         (queue_push_index),
+    .push_pred          (push_pred_pending),
+    .push_filter        (push_filter_pending),
     .set_valid          (set_valid),
     .set_left           (set_left),
     .set_index          (set_index),
@@ -318,9 +316,12 @@ module tile_column #(
     .push_left     (queue_push_left),
     .push_index    (queue_push_index),
     .push_data     (queue_push_data),
-    .entry_left    (entry_left),
-    .entry_index   (entry_index),
-    .entry_pending (entry_pending),
+    .push_pred_pending   (push_pred_pending),
+    .push_filter_pending (push_filter_pending),
+    .pred_clear    (pred_clear),
+    .pred_clear_mask (pred_mask),
+    .filter_clear  (filter_clear),
+    .filter_clear_mask (filter_mask),
     .set_valid     (set_valid),
     .set_left      (set_left),
     .set_index     (set_index),

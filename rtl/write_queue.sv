@@ -1,10 +1,12 @@
 // Reconstruction write queue. An entry waits while a pending bit of its
 // group is set or an older entry of the same group still waits; the
 // oldest entry that may go stops waiting each cycle, sets both bits and
-// becomes visible to reads. Visible entries retire oldest first, one
-// above-row and one left-column entry a cycle, through candidates that
-// are chosen a cycle ahead so that the macro write data comes from a
-// register select. Entries keep their slot; an age matrix orders them.
+// becomes visible to reads. Each entry keeps its own copy of the two bits,
+// read once at push and then updated by every set and clear, so that no
+// entry needs a lookup in the full bit arrays. Visible entries retire
+// oldest first, one above-row and one left-column entry a cycle, through
+// candidates chosen a cycle ahead so that the macro write data comes from
+// a register select. Entries keep their slot; an age matrix orders them.
 module write_queue #(
   parameter int DEPTH = 4
 ) (
@@ -18,9 +20,12 @@ module write_queue #(
   input  logic [8:0]            push_index,
   input  logic [345:0]          push_data,
 
-  output logic [DEPTH-1:0]      entry_left,
-  output logic [DEPTH-1:0][8:0] entry_index,
-  input  logic [DEPTH-1:0]      entry_pending,
+  input  logic                  push_pred_pending,
+  input  logic                  push_filter_pending,
+  input  logic                  pred_clear,
+  input  logic [31:0]           pred_clear_mask,
+  input  logic                  filter_clear,
+  input  logic [31:0]           filter_clear_mask,
   output logic                  set_valid,
   output logic                  set_left,
   output logic [8:0]            set_index,
@@ -51,6 +56,10 @@ module write_queue #(
 
   logic [DEPTH-1:0]            valid;
   logic [DEPTH-1:0]            visible;
+  logic [DEPTH-1:0]            entry_left;
+  logic [DEPTH-1:0][8:0]       entry_index;
+  logic [DEPTH-1:0]            pred_pending;
+  logic [DEPTH-1:0]            filter_pending;
   logic [345:0]                data [DEPTH];
   logic [DEPTH-1:0][DEPTH-1:0] older;
   logic [DEPTH-1:0][DEPTH-1:0] same;
@@ -93,7 +102,7 @@ module write_queue #(
     end
   end
 
-  assign eligible = valid & ~visible & ~entry_pending & ~blocked;
+  assign eligible = valid & ~visible & ~pred_pending & ~filter_pending & ~blocked;
   assign go = winner(eligible, younger);
   assign set_valid = |go;
 
@@ -103,6 +112,45 @@ module write_queue #(
     for (int i = 0; i < DEPTH; i++) begin
       set_left = set_left | (go[i] & entry_left[i]);
       set_index = set_index | ({9{go[i]}} & entry_index[i]);
+    end
+  end
+
+  // pending copies; a release clears the block of the releasing port's key
+  function automatic logic cleared(input logic clear, input logic clear_left, input logic [3:0] clear_block,
+                                   input logic [31:0] mask, input logic left, input logic [8:0] index);
+    return clear && clear_left == left && clear_block == index[8:5] && mask[index[4:0]];
+  endfunction
+
+  logic [DEPTH-1:0] pred_cleared;
+  logic [DEPTH-1:0] filter_cleared;
+  logic [DEPTH-1:0] set_hit;
+  logic             push_pred_next;
+  logic             push_filter_next;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      pred_cleared[i] = cleared(pred_clear, pred_left, pred_index[8:5], pred_clear_mask, entry_left[i], entry_index[i]);
+      filter_cleared[i] = cleared(filter_clear, filter_left, filter_index[8:5], filter_clear_mask, entry_left[i],
+                                  entry_index[i]);
+      set_hit[i] = set_valid && set_left == entry_left[i] && set_index == entry_index[i];
+    end
+    push_pred_next = (push_pred_pending && !cleared(pred_clear, pred_left, pred_index[8:5], pred_clear_mask, push_left,
+                                                    push_index))
+                  || (set_valid && set_left == push_left && set_index == push_index);
+    push_filter_next = (push_filter_pending && !cleared(filter_clear, filter_left, filter_index[8:5], filter_clear_mask,
+                                                        push_left, push_index))
+                    || (set_valid && set_left == push_left && set_index == push_index);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push && slot[i]) begin
+        pred_pending[i] <= push_pred_next;
+        filter_pending[i] <= push_filter_next;
+      end else begin
+        pred_pending[i] <= (pred_pending[i] && !pred_cleared[i]) || set_hit[i];
+        filter_pending[i] <= (filter_pending[i] && !filter_cleared[i]) || set_hit[i];
+      end
     end
   end
 
