@@ -69,7 +69,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=filter_lag +lag=1",
+      "+test=filter_lag +lag=2",
+      "+test=quadrants",
+      "+test=pictures",
+      "+test=tile_edges",
+      "+test=streaming",
+      "+test=main_reset",
+      "+test=apb",
+      "+test=short_rows",
+      "+test=ordering"
     ]
   },
   "spec": "doc/interface.rst",
