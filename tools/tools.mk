@@ -17,26 +17,30 @@ design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 # Synthesis
 #
 # Each level is built on its own. line_store keeps tile_column as a black box
-# with the ports of its RTL until SYNTH_BLOCK_LIBS.line_store names the
-# partition's slow-corner view.
+# with the ports of its RTL until the partition's layout has written its
+# slow-corner view, which is then read in place of the box. The view is
+# looked for at every call and counts in the input stamp, but never makes the
+# partition's layout run.
 
 SYNTH_BLACKBOX.line_store := tile_column
-SYNTH_BLOCK_LIBS.line_store ?=
+SYNTH_VIEWS.line_store ?= $(BUILD)/tile_column/abstract/tile_column_ss.lib
+
+.PHONY: synth-inputs
+synth-inputs:
 
 define synth_level
 
 $(BUILD)/synth/$(1)/synth.inputs: tools/synth.tcl constraints/$(1).sdc constraints/$(1)_func.sdc designs/$(1).json \
-		$(call design_files,$(1)) $(SETUP_FILES) $(SYNTH_BLOCK_LIBS.$(1))
-	$$(call content_stamp,$$^)
+		$(call design_files,$(1)) $(SETUP_FILES) synth-inputs
+	$$(call content_stamp,$$(filter-out synth-inputs,$$^) $$(wildcard $(SYNTH_VIEWS.$(1))))
 
 $(BUILD)/synth/$(1)/synth.v: $(BUILD)/synth/$(1)/synth.inputs
 	rm -rf $$(@D)/stages $$(@D)/source
 	mkdir -p $$(@D)/source
 	cp --parents $(call design_files,$(1)) $$(@D)/source/
-	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_BLACKBOX="$(SYNTH_BLACKBOX.$(1))" SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS.$(1))" \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_BLACKBOX="$(SYNTH_BLACKBOX.$(1))" SYNTH_BLOCK_LIBS="$$(wildcard $(SYNTH_VIEWS.$(1)))" \
 		$(SYNTH) tools/synth.tcl $(1) $(BUILD)/tech/tech.tcl constraints/$(1)_func.sdc $$(@D) \
 		$(addprefix $(BUILD)/synth/$(1)/source/,$(call design_files,$(1))) 2>&1 | tee $$(@D)/synth.log
-	@grep 'FLOW-040' $$(@D)/synth.log
 	@cat $$(@D)/counts.txt
 
 .PHONY: synth-$(1)
