@@ -113,8 +113,10 @@ set clock_buffers [pick {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t
 set clock_inverters [pick {CKINVDCx*_ASAP7_75t_L}]
 set clock_family [pick {BUFx*f_ASAP7_75t_* BUFx24_ASAP7_75t_* CKINVDCx*_ASAP7_75t_*}]
 
-# Delay cells for hold repair, in RVT, the slowest flavour
-set hold_cells [pick {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# Hold repair: the delay cells (36 to 106 ps at SS into 1 fF), reserved to
+# it, and the smallest buffer, in RVT, the slowest flavour
+set hold_delays [pick {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+set hold_cells [concat $hold_delays [pick BUFx2_ASAP7_75t_R]]
 set hold_family [pick {HB*xp67_ASAP7_75t_*}]
 
 # Drives under 0.5 share the footprint of their xp5 or x1 twin with two
@@ -141,7 +143,7 @@ set tap_cell [pick TAPCELL_ASAP7_75t_R]
 set fill_cells [pick {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}]
 set site asap7sc7p5t
 
-foreach name [concat $clock_buffers $clock_inverters $hold_cells] {
+foreach name [concat $clock_buffers $clock_inverters $hold_delays] {
     if {$name ni $dont_use} { fail "$name is reserved but not barred from logic" }
 }
 
@@ -245,8 +247,8 @@ foreach corner {ss tt ff} {
 }
 append tcl "set ::macro_libs [list $macro_libs]\n"
 append tcl "set ::macros [list $macros]\n"
-append tcl "\n# Barred from synthesis and repair. The clock and hold cells among them are\n"
-append tcl "# freed only by the steps that use them.\n"
+append tcl "\n# Barred from synthesis and repair. The clock cells and the delay cells among\n"
+append tcl "# them are freed only by the tree and by hold repair.\n"
 append tcl "set ::dont_use [list $dont_use]\n"
 append tcl "set ::clock_buffers [list $clock_buffers]\n"
 append tcl "set ::clock_inverters [list $clock_inverters]\n"
