@@ -80,7 +80,8 @@ module bank_arbiter (
 
   // writes
   assign above_go = above_valid && (above_urgent || !((pred_go && pred_above) || (filter_go && filter_above)));
-  assign left_go = left_valid && !fetch_valid && (left_urgent || !((pred_go && pred_left) || (filter_go && filter_left)));
+  assign left_go = left_valid && !fetch_valid
+                && (left_urgent || !((pred_go && pred_left) || (filter_go && filter_left)));
   assign buffer_go = buffer_valid && !(fetch_valid && buffer_left) && (buffer_urgent || !(filter_go && filter_buffer));
 
   // wait counters

@@ -1,8 +1,8 @@
 // Edge fetch engine for the west tile edge. Jobs name a half and a range
-// of groups; the engine walks each range in order and reads a group from
+// of groups, and the engine walks each range in order, reading a group from
 // the west edge store once the pipe has released it and no buffered write
 // to it is left. A landed group is written to the left stores in the next
-// cycle, ahead of every other access, so one landing register serves any
+// cycle ahead of every other access, so one landing register serves any
 // number of reads in flight and the response needs no backpressure.
 module edge_fetch (
   input  logic         clk,
@@ -33,7 +33,7 @@ module edge_fetch (
   output logic [465:0] write_data
 );
 
-  // jobs: the head is walked, the second waits
+  // job queue
   logic       head_valid;
   logic       head_half;
   logic [4:0] head_group;

@@ -1,9 +1,9 @@
-// Filter request buffer and the checks that let its head go.
-// A request goes as a whole: its read needs the pending bit and a macro
-// slot, its write a buffer entry (and the east FIFO on a tile edge), and
-// its release the bits of its range. Every part waits while a group it
-// touches has an edge fetch in progress. A release without read marked
-// as a tile edge becomes an edge fetch, which keeps the pending bits.
+// Filter request buffer and the checks that let its head go. A request
+// goes as a whole, so its read needs the pending bit and a macro slot, its
+// write a buffer entry (and the east FIFO on a tile edge) and its release
+// every bit of its range. Every part also waits while a group it touches
+// has an edge fetch in progress. A release without read marked as a tile
+// edge becomes an edge fetch, which keeps the pending bits.
 module filter_port (
   input  logic         clk,
   input  logic         reset,
@@ -81,7 +81,7 @@ module filter_port (
     .out_data  ({read, write, release_group, release_ctu, count, left, ctu_odd, tile_edge, last, group, data})
   );
 
-  // reads and releases use the half written by the CTU before, writes the current one
+  // left-column halves
   logic ranged;
   logic overrun;
   logic fetch;

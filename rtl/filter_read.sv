@@ -2,8 +2,8 @@
 // forwarded from the write queue and filter fields from the filter write
 // buffer, each from its own youngest match, so one response can mix
 // forwarded and stored fields. Matches are made in the issue cycle and the
-// entries are read in the alignment cycle; neither buffer can reuse a
-// matched entry before then.
+// entries are read in the alignment cycle, before either buffer can reuse
+// them.
 module filter_read #(
   parameter int QUEUE_DEPTH = 4
 ) (
@@ -81,7 +81,7 @@ module filter_read #(
     end
   end
 
-  // field alignment; a queue record is meta[69:0] over pend
+  // field alignment
   logic [239:0] pend;
   logic [69:0]  meta;
   logic [119:0] filter_fields;

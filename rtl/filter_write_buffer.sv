@@ -82,7 +82,7 @@ module filter_write_buffer (
 
   end
 
-  // forwarding; with both entries matching the one behind the head is younger
+  // youngest matching entry
   logic [1:0] hit;
   logic [1:0] fetch_hit;
 

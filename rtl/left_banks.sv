@@ -36,7 +36,7 @@ module left_banks (
   logic [255:0] filter_read_data;
   logic [63:0]  meta_read_data;
 
-  // the fetch never meets a read or another write of these macros
+  // a fetch write has these macros to itself
   assign record = fetch_go ? fetch_data[345:0] : write_data;
   assign filter_record = fetch_go ? fetch_data[465:346] : buffer_data;
 

@@ -1,7 +1,7 @@
-// Flip-flop store of meta[105:80] for the 64 left-column words.
-// It behaves like the macros beside it: the read row is registered in the
-// access cycle and the data in the next one. Rows are clock-gated in groups
-// of 16, with a load select per row inside each group.
+// Flip-flop store of meta[105:80] for the 64 left-column words. It behaves
+// like the macros beside it, with the read row registered in the access
+// cycle and the data in the next one. Rows are clock-gated in groups of 16,
+// with a load select per row inside each group.
 module meta_array (
   input  logic        clk,
   input  logic        reset,

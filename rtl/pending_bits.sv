@@ -2,7 +2,7 @@
 // bits of the left column. Bits are kept in blocks of 32 groups: the 16
 // blocks of the above row and the two halves of the left column. A port
 // looks up its whole block so that a range release is checked and cleared
-// in one cycle; the write queue looks up the group of the write it takes.
+// in one cycle. The write queue looks up the group of each write it takes.
 module pending_bits (
   input  logic                    clk,
   input  logic                    reset,
@@ -45,7 +45,7 @@ module pending_bits (
   logic [1:0][31:0]  filter_side;
   logic [1:0][31:0]  busy;
 
-  // block lookups; a left-column block index is the half
+  // block lookups, the half for the left column
   assign pred_block = pred_left ? pred_side[pred_block_index[0]] : pred_above[pred_block_index];
   assign filter_block = filter_left ? filter_side[filter_block_index[0]] : filter_above[filter_block_index];
   assign busy_block = busy[filter_block_index[0]];
@@ -118,7 +118,7 @@ module pending_bits (
     end
   end
 
-  // left column; half 1 holds the column that the first CTU reads
+  // left column, half 1 set at reset
   always_ff @(posedge clk) begin
     if (reset) begin
       pred_side <= {32'hffff_ffff, 32'h0};
@@ -150,7 +150,8 @@ module pending_bits (
 
   set_meets_clear: assert property (@(posedge clk) disable iff (reset)
     !(set_valid && (set_left ? pred_side[set_index[5]][set_index[4:0]] || filter_side[set_index[5]][set_index[4:0]]
-                             : pred_above[set_index[8:5]][set_index[4:0]] || filter_above[set_index[8:5]][set_index[4:0]])));
+                             : pred_above[set_index[8:5]][set_index[4:0]]
+                               || filter_above[set_index[8:5]][set_index[4:0]])));
   busy_set_once: assert property (@(posedge clk) disable iff (reset)
     !(busy_set && (busy_block & busy_set_mask) != '0));
 

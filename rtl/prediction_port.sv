@@ -53,7 +53,7 @@ module prediction_port (
     .out_data  ({read, release_group, release_ctu, count, left, ctu_odd, group})
   );
 
-  // reads and releases use the half written by the CTU before
+  // left-column half
   logic       ranged;
   logic       overrun;
   logic [4:0] unused_final_group;

@@ -1,9 +1,9 @@
 // Prediction read pipeline after the issue cycle. The youngest visible
 // queue entry of the group is matched in the issue cycle and its data is
 // taken in the alignment cycle, two cycles later. The entry cannot be
-// overwritten before then: it retires at the earliest in the cycle after
-// the read, because the read holds the macros it would write, and its slot
-// takes a new write only in the cycle after that.
+// overwritten before then, because it retires at the earliest in the cycle
+// after the read (the read holds the macros it would write) and its slot
+// takes a new write only a cycle later.
 module prediction_read #(
   parameter int QUEUE_DEPTH = 4
 ) (

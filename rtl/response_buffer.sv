@@ -93,8 +93,20 @@ module response_buffer #(
     .gated_clk (out_clk)
   );
 
+  // the pointer never reaches the unused code
+  logic [WIDTH-1:0] spare_head;
+
+  always_comb begin
+    spare_head = spare_data[0];
+    for (int entry = 1; entry < SPARE; entry++) begin
+      if (read_pointer == POINTER_BITS'(entry)) begin
+        spare_head = spare_data[entry];
+      end
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    out_data <= any_stored ? spare_data[read_pointer] : in_data;
+    out_data <= any_stored ? spare_head : in_data;
   end
 
   // overflow entries

@@ -1,7 +1,7 @@
 // Line store partition for one tile column. Requests are buffered at the
-// ports and issued in order; an issue cycle checks the pending bits,
-// arbitrates the macros and matches the write queues, the macros are read
-// in the next cycle and the response is aligned in the one after. Writes
+// ports and issued in order. The issue cycle checks the pending bits,
+// arbitrates the macros and matches the write buffers, the macros are read
+// in the next cycle, and the response is aligned in the one after. Writes
 // wait in the reconstruction queue or the filter write buffer and retire
 // to the macros in cycles that reads leave free.
 module tile_column #(

@@ -1,12 +1,11 @@
 // Reconstruction write queue. An entry waits while a pending bit of its
-// group is set or an older entry of the same group still waits; the
-// oldest entry that may go stops waiting each cycle, sets both bits and
-// becomes visible to reads. Each entry keeps its own copy of the two bits,
-// read once at push and then updated by every set and clear, so that no
-// entry needs a lookup in the full bit arrays. Visible entries retire
-// oldest first, one above-row and one left-column entry a cycle, through
-// candidates chosen a cycle ahead so that the macro write data comes from
-// a register select. Entries keep their slot; an age matrix orders them.
+// group is set or an older write to the group still waits, and each cycle
+// the oldest entry that may go becomes visible and sets both bits. Every
+// entry keeps a copy of its group's two bits, read at push and kept up to
+// date by each set and release, so no entry looks up the full bit arrays.
+// Visible entries retire oldest first, one above-row and one left-column
+// entry a cycle, from candidates chosen a cycle ahead so that the macro
+// write data comes from a register select.
 module write_queue #(
   parameter int DEPTH = 4
 ) (
@@ -68,7 +67,7 @@ module write_queue #(
   logic [DEPTH-1:0]            above_candidate;
   logic [DEPTH-1:0]            left_candidate;
 
-  // younger[i][j]: j was accepted before i
+  // younger[i][j] set when j was accepted before i
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = 0; j < DEPTH; j++) begin
@@ -115,7 +114,7 @@ module write_queue #(
     end
   end
 
-  // pending copies; a release clears the block of the releasing port's key
+  // pending copies
   function automatic logic cleared(input logic clear, input logic clear_left, input logic [3:0] clear_block,
                                    input logic [31:0] mask, input logic left, input logic [8:0] index);
     return clear && clear_left == left && clear_block == index[8:5] && mask[index[4:0]];
@@ -267,7 +266,7 @@ module write_queue #(
 
   end
 
-  // data selects; reads take the fields of their responses
+  // data selects
   always_comb begin
     pred_data = '0;
     filter_data = '0;
