@@ -1,6 +1,8 @@
-// Stimulus types and port agents of the line store testbench
+// Stimulus types of the line store testbench
 package line_store_bench_pkg;
-  import line_store_model_pkg::*;
+
+  localparam int TILE_COLUMNS = 4;
+  localparam int RECORD_BITS = 346;
 
   // The bench keeps its own generator so that a run gives the same traffic
   // in every simulator and in gate-level runs that reseed $urandom.
@@ -30,87 +32,21 @@ package line_store_bench_pkg;
       return below(100) < percent;
     endfunction
 
-    function bit [RECON_BITS-1:0] record();
-      bit [RECON_BITS-1:0] value;
-      for (int w = 0; w < (RECON_BITS + 31) / 32; w++)
+    function bit [RECORD_BITS-1:0] record();
+      bit [RECORD_BITS-1:0] value;
+      for (int w = 0; w < (RECORD_BITS + 31) / 32; w++)
         value[w*32 +: 32] = next();
       return value;
     endfunction
   endclass
 
-  typedef struct {
-    request_t request;
-    int       gap;
-    int       mark;
-    int       tag;
-    bit       timed;
-  } item_t;
-
-  function automatic item_t make_item(request_t r);
-    item_t item;
-    item.request = r;
-    item.gap = 0;
-    item.mark = -1;
-    item.tag = -1;
-    item.timed = 0;
-    return item;
-  endfunction
-
-  function automatic request_t blank_request();
-    request_t r;
-    r.read = 0;
-    r.write = 0;
-    r.release_op = 0;
-    r.release_ctu = 0;
-    r.count = 0;
-    r.left = 0;
-    r.ctu_odd = 0;
-    r.tile_edge = 0;
-    r.last = 0;
-    r.group = 0;
-    r.data = '0;
-    return r;
-  endfunction
-
-  // One request port as the bench drives it
-  class port_agent;
-    item_t       queue[$];
-    item_t       current;
-    bit          holding;
-    bit          presenting;
-    int          wait_cycles;
-    int          progress;
-    int          stall;
-    int unsigned accepted;
-    longint      last_transfer;
-
-    function new();
-      flush();
-      progress = -1;
-      accepted = 0;
-      last_transfer = 0;
-    endfunction
-
-    function void flush();
-      queue.delete();
-      holding = 0;
-      presenting = 0;
-      wait_cycles = 0;
-      stall = 0;
-    endfunction
-
-    function bit busy();
-      return holding || presenting || queue.size() != 0;
-    endfunction
-  endclass
-
   // A picture as the decoders of the four tile columns see it
   typedef struct {
-    int width[COLUMNS];
+    int width[TILE_COLUMNS];
     int rows;
     int ctu_groups;
     int last_row_groups;
-    bit filter_edge[COLUMNS];
+    bit filter_edge[TILE_COLUMNS];
     int slice_row;
     bit serialized;
     bit quadrants;
@@ -118,7 +54,7 @@ package line_store_bench_pkg;
 
   function automatic picture_t make_picture(int width, int rows);
     picture_t p;
-    for (int c = 0; c < COLUMNS; c++) begin
+    for (int c = 0; c < TILE_COLUMNS; c++) begin
       p.width[c] = width;
       p.filter_edge[c] = 0;
     end

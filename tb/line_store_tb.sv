@@ -24,6 +24,8 @@ module line_store_tb;
   int     seed = 1;
   int     lag = 1;
   real    period_ns = 0.943;
+  real    high_ns;
+  real    low_ns;
   longint max_cycles = 60000;
 
   // clocks and resets
@@ -46,9 +48,12 @@ module line_store_tb;
     void'($value$plusargs("lag=%d", lag));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("period_ns=%f", period_ns));
+    // split the period on whole picoseconds so that the two halves add up exactly
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
     forever begin
-      #(period_ns / 2) clk = 1;
-      #(period_ns / 2) clk = 0;
+      #(low_ns) clk = 1;
+      #(high_ns) clk = 0;
     end
   end
 
@@ -69,6 +74,74 @@ module line_store_tb;
     pclk_since_release <= presetn ? pclk_since_release + 1 : 0;
     pclk_in_reset <= presetn ? 0 : pclk_in_reset + 1;
   end
+
+  // Port agents
+
+  typedef struct {
+    request_t request;
+    int       gap;
+    int       mark;
+    int       tag;
+    bit       timed;
+  } item_t;
+
+  function automatic item_t make_item(request_t r);
+    item_t item;
+    item.request = r;
+    item.gap = 0;
+    item.mark = -1;
+    item.tag = -1;
+    item.timed = 0;
+    return item;
+  endfunction
+
+  function automatic request_t blank_request();
+    request_t r;
+    r.read = 0;
+    r.write = 0;
+    r.release_op = 0;
+    r.release_ctu = 0;
+    r.count = 0;
+    r.left = 0;
+    r.ctu_odd = 0;
+    r.tile_edge = 0;
+    r.last = 0;
+    r.group = 0;
+    r.data = '0;
+    return r;
+  endfunction
+
+  // One request port as the bench drives it
+  class port_agent;
+    item_t       queue[$];
+    item_t       current;
+    bit          holding;
+    bit          presenting;
+    int          wait_cycles;
+    int          progress;
+    int          stall;
+    int unsigned accepted;
+    longint      last_transfer;
+
+    function new();
+      flush();
+      progress = -1;
+      accepted = 0;
+      last_transfer = 0;
+    endfunction
+
+    function void flush();
+      queue.delete();
+      holding = 0;
+      presenting = 0;
+      wait_cycles = 0;
+      stall = 0;
+    endfunction
+
+    function bit busy();
+      return holding || presenting || queue.size() != 0;
+    endfunction
+  endclass
 
   // Ports of the four partitions
   logic         recon_valid      [COLUMNS];
