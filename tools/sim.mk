@@ -4,7 +4,7 @@ VERILATOR ?= verilator
 BENCH_THREADS ?= 4
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := line_store_tb
-BENCH_FILES := tb/line_store_model.sv tb/line_store_bench_pkg.sv tb/line_store_tb.sv
+BENCH_FILES := tb/line_store_bench_pkg.sv tb/line_store_model.sv tb/line_store_tb.sv
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv))
 BENCH_PERIOD := +period_ns=0.943
