@@ -502,9 +502,11 @@ module line_store_tb;
       end
       if (in_reset) begin
         if (recon_ready[col] !== 1'b0 || pred_req_ready[col] !== 1'b0 || filter_req_ready[col] !== 1'b0)
-          fail($sformatf("column %0d: a request ready is high while rst_n is low", col));
+          fail($sformatf("column %0d: request ready high while rst_n is low (recon %b, pred %b, filter %b)",
+                         col, recon_ready[col], pred_req_ready[col], filter_req_ready[col]));
         if (pred_rsp_valid[col] !== 1'b0 || filter_rsp_valid[col] !== 1'b0)
-          fail($sformatf("column %0d: a response valid is high while rst_n is low", col));
+          fail($sformatf("column %0d: response valid high while rst_n is low (pred %b, filter %b)",
+                         col, pred_rsp_valid[col], filter_rsp_valid[col]));
       end
       if (column_off[col] && (recon_ready[col] === 1'b1 || pred_req_ready[col] === 1'b1 ||
                               filter_req_ready[col] === 1'b1))
@@ -555,7 +557,8 @@ module line_store_tb;
       pred_hold[col] = 0;
       if (pred_rsp_valid[col] === 1'b1) begin
         if (model.column[col].pred_expected.size() == 0) begin
-          fail($sformatf("column %0d: prediction response valid without a request", col));
+          if (!in_reset)
+            fail($sformatf("column %0d: prediction response valid without a request", col));
         end else if (pred_rsp_ready[col]) begin
           fault = model.check_pred_response(col, pred_rsp_data[col], now, tag);
           if (fault != "")
@@ -573,7 +576,8 @@ module line_store_tb;
       filter_hold[col] = 0;
       if (filter_rsp_valid[col] === 1'b1) begin
         if (model.column[col].filter_expected.size() == 0) begin
-          fail($sformatf("column %0d: filter response valid without a request", col));
+          if (!in_reset)
+            fail($sformatf("column %0d: filter response valid without a request", col));
         end else if (filter_rsp_ready[col]) begin
           fault = model.check_filter_response(col, filter_rsp_data[col], now, tag);
           if (fault != "")
