@@ -90,3 +90,10 @@ ci-eqcheck: $(SETUP_FILES)
 	$(call eq_env,tile_column) EQ_HOLD="scan_en=0" EQ_REMOVE="scan_out" \
 		$(if $(wildcard $(BUILD)/synth/tile_column/stages),EQ_HINTS=$(BUILD)/synth/tile_column/stages) \
 		tools/eqcheck/prove.sh $(BUILD)/eqcheck/ci_tile_column tile_column $(CI_EQCHECK_NETLIST) $(call design_files,tile_column)
+
+# Each tool the build calls must be installed
+.PHONY: tools-check
+tools-check:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
