@@ -28,8 +28,57 @@ all: handoff
 help:
 	@echo "make tech | synth | place | route | signoff | handoff | model | bench | ci"
 
--include tools/tools.mk
--include tech/tech.mk
--include flow/flow.mk
--include tools/sim.mk
+include tools/tools.mk
+include tech/tech.mk
+include flow/flow.mk
+include tools/sim.mk
 -include model/model.mk
+
+# Continuous integration
+#
+# Each step writes its log and a status line under build/ci. Steps that
+# don't depend on each other run side by side, and the summary fails when
+# any step failed or left no status.
+
+CI_DIR := $(BUILD)/ci
+CI_STEPS := bench-tile_column bench-line_store flow eqcheck early-tile_column early-line_store
+
+ci_step = { $(2) ; } > $(CI_DIR)/$(1).log 2>&1 && echo "pass $(1)" > $(CI_DIR)/$(1).status \
+	|| { echo "FAIL $(1): see $(CI_DIR)/$(1).log" > $(CI_DIR)/$(1).status; tail -n 30 $(CI_DIR)/$(1).log; }
+
+.PHONY: ci ci-steps $(addprefix ci-step-,$(CI_STEPS))
+ci: tools-check
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -j 4 ci-steps
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ -s $(CI_DIR)/$$step.status ]; then cat $(CI_DIR)/$$step.status; else echo "FAIL $$step: no status"; fi; \
+	  if grep -q '^pass' $(CI_DIR)/$$step.status 2>/dev/null; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-steps: $(addprefix ci-step-,$(CI_STEPS))
+
+# Lock, design description, testbench and mutants, from the sources alone
+ci-step-bench-tile_column ci-step-bench-line_store: ci-step-bench-%:
+	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_$*)
+
+# tile_column through placement, the floorplan check and its own test
+ci-step-flow:
+	@$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
+
+# The placed netlist against the RTL
+ci-step-eqcheck: ci-step-flow
+	@grep -q '^pass' $(CI_DIR)/flow.status && $(call ci_step,eqcheck,$(MAKE) --no-print-directory ci-eqcheck) \
+		|| echo "FAIL eqcheck: the flow left no netlist" > $(CI_DIR)/eqcheck.status
+
+# Constraints and taps before routing: tile_column on its placed DEF,
+# line_store on its synthesized netlist
+ci-step-early-tile_column: ci-step-flow
+	@grep -q '^pass' $(CI_DIR)/flow.status && $(call ci_step,early-tile_column,signoff run signoff/tile_column.toml --early $(BUILD)/tile_column/placed.def --out $(CI_DIR)/early_tile_column) \
+		|| echo "FAIL early-tile_column: the flow left no placed DEF" > $(CI_DIR)/early-tile_column.status
+
+ci-step-early-line_store: ci-step-flow
+	@$(call ci_step,early-line_store,$(MAKE) --no-print-directory synth-line_store && signoff run signoff/line_store.toml --early $(BUILD)/synth/line_store/synth.v --out $(CI_DIR)/early_line_store)
