@@ -2,7 +2,8 @@
 #
 # Environment: SYNTH_THREADS, SYNTH_BLACKBOX (modules kept as boxes),
 # SYNTH_BLOCK_LIBS (slow-corner Liberty of hardened blocks, read in place of
-# their boxes once the layout has written them).
+# their boxes once the layout has written them), SYNTH_PARAMETERS (NAME=VALUE
+# words for the top, to size a variant).
 
 lassign $argv level tech sdc out_dir
 set rtl [lrange $argv 4 end]
@@ -36,11 +37,18 @@ set read_options [list -top $level]
 foreach box $boxes {
     lappend read_options -blackbox $box
 }
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend read_options -parameter $parameter
+    }
+}
 read_rtl {*}$read_options {*}$rtl
 
-# Registers pair by name with the RTL, so that sign-off's proofs can follow.
+# Registers pair by name and polarity with the RTL, so that sign-off's proofs
+# can follow.
 set_register_policy keep
 set_keep_registers
+set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
