@@ -37,9 +37,10 @@ if {[info exists ::env(NETLIST)]} {
 }
 set block [ord::get_db_block]
 
-# Constraints: the functional clocks and budgets with scan_en left free, so
-# that repair also sees the hold of the shift paths
-set ::sdc_mode merged
+# Constraints of functional operation. Placement repairs setup alone, so the
+# shift paths, which the merged mode would add at the functional period, are
+# left to the stages that repair hold.
+set ::sdc_mode func
 read_checked_sdc $::env(SDC)
 source $::rc_file
 set_dont_use $::dont_use
