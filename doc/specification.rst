@@ -304,6 +304,55 @@ selects, the configuration bus from the west region to ``u_column3`` (about
 1.1 mm, registered at both ends) and the hold of the macros' inputs (50 ps
 at every corner).
 
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the time outside a level, from the mean clock arrival at its
+registers to the port, with a minimum of 0 for hold. The top's budgets are
+the specification's. A partition's budget for the same signal adds what the
+top puts between its own pin and the partition's pin:
+
+* the top's port buffer, a BUFx2 into 5 fF, 43 ps at SS and 46 ps with the
+  derate,
+* the 6 um margin between the die edge and the partition, under 1 ps,
+* up to 20 ps between the top's mean clock arrival and the partition's.
+
+That is 70 ps in all, which we round into the budgets below. The edge stores
+and the top's configuration, status and reset registers launch from a
+register (up to 150 ps from clock to output at SS into a long wire) or
+capture through one or two gates, over at most 60 um of slot and channel with
+one buffer. That is about 250 ps with the derate and the clock offset, so
+those ports get 40% of the cycle, as the pipes do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top (ps)
+     - partition (ps)
+   * - ``pipe*`` at the top, ``recon_*``, ``pred_req_*``, ``pred_rsp_*`` in a partition
+     - 380
+     - 380 + 70 = 450
+   * - ``filter*`` at the top, ``filter_req_*``, ``filter_rsp_*`` in a partition
+     - 425
+     - 425 + 70 = 495
+   * - ``edge_*``, ``cfg_*``, ``status_*``, ``rst_n``
+     - inside the top
+     - 380
+   * - ``apb_*``
+     - 5,000 on ``pclk``
+     - none
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 380
+     - 450
+   * - ``scan_in``, ``scan_out``, ``scan_en`` in ``shift``
+     - 4,000
+     - 5,000
+
+While shifting the top takes 40% of the 10 ns cycle, plus up to 1.2 mm of
+wire across the strip for ``scan_en`` (620 ps at SS with LVT repeaters), so a
+partition gets 5 ns. The constraints of each level derive the same figures.
+
 Verification
 ------------
 
