@@ -81,15 +81,18 @@ eqcheck: eqcheck-tile_column eqcheck-line_store
 
 # The layout's last netlist of tile_column against the RTL, in functional
 # operation: scan_en is held low, and the scan outputs, which the layout
-# rewires, are compared on neither side.
+# rewires, are compared on neither side. The netlist is a make target, so the
+# layout runs first where it is out of date.
 
-CI_EQCHECK_NETLIST ?= $(BUILD)/tile_column/placed.v
+EQ_PLACED_NETLIST ?= $(BUILD)/tile_column/placed.v
 
-.PHONY: ci-eqcheck
-ci-eqcheck: $(SETUP_FILES)
+.PHONY: eqcheck-placed-tile_column ci-eqcheck
+eqcheck-placed-tile_column: $(EQ_PLACED_NETLIST) $(SETUP_FILES)
 	$(call eq_env,tile_column) EQ_HOLD="scan_en=0" EQ_REMOVE="scan_out" \
 		$(if $(wildcard $(BUILD)/synth/tile_column/stages),EQ_HINTS=$(BUILD)/synth/tile_column/stages) \
-		tools/eqcheck/prove.sh $(BUILD)/eqcheck/ci_tile_column tile_column $(CI_EQCHECK_NETLIST) $(call design_files,tile_column)
+		tools/eqcheck/prove.sh $(BUILD)/eqcheck/placed_tile_column tile_column $< $(call design_files,tile_column)
+
+ci-eqcheck: eqcheck-placed-tile_column
 
 # Each tool the build calls must be installed
 .PHONY: tools-check
