@@ -90,6 +90,20 @@ floorplan-check-test: $(FLOW_TECH) scripts/check_floorplan.tcl
 	  echo "floorplan check failed the bad $$level layout as expected"; \
 	done
 
-# CI: tile_column from synthesis through placement, its floorplan check, and the check's own test
+# The checks that stop a stage must refuse a small bad design
+flow_check_cases := tests/cases/flow_bad
+
+.PHONY: flow-check-test
+flow-check-test: $(FLOW_TECH) flow/check_test.tcl flow/checks.tcl
+	mkdir -p $(BUILD)/tests
+	log=$(BUILD)/tests/flow_bad.txt; \
+	CASES=$(flow_check_cases) TECH_TCL=$(FLOW_TECH) $(PNR) -exit flow/check_test.tcl > $$log 2>&1 || { grep -E "^(ACCEPTED|Error)" $$log; exit 1; }; \
+	while IFS= read -r line; do \
+	  grep -qxF "$$line" $$log || { echo "missing in $$log: $$line"; exit 1; }; \
+	done < $(flow_check_cases)/expected.txt; \
+	echo "the stage checks refused the bad design as expected"
+
+# CI: tile_column from synthesis through placement, its floorplan check, and
+# the own tests of both checks
 .PHONY: ci-flow
-ci-flow: floorplan-check-test tile_column-check
+ci-flow: floorplan-check-test flow-check-test tile_column-check
