@@ -9,6 +9,7 @@ module line_store_tb;
   localparam int WATCHDOG_CYCLES = 4000;
   localparam int REPORT_LIMIT = 40;
   localparam int APB_TIMEOUT = 400;
+  localparam int RESET_DELAY = 4;
 
   localparam bit [11:0] ID_ADDRESS = 12'h000;
   localparam bit [11:0] CONTROL_ADDRESS = 12'h004;
@@ -36,11 +37,10 @@ module line_store_tb;
   longint cycle = 0;
   longint pclk_cycle = 0;
   bit     reset_active = 1;
-  bit     reset_seen = 1;
+  int     reset_edges = 0;
   bit     presetn_seen = 1;
   int     pclk_since_release = 0;
   int     pclk_in_reset = 0;
-  longint reset_release_cycle = -1;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -65,7 +65,7 @@ module line_store_tb;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    reset_seen <= !rst_n;
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
   end
 
   always @(posedge pclk) begin
@@ -486,27 +486,29 @@ module line_store_tb;
 
   task automatic sample_ports();
     longint now = cycle + 1;
-    // rst_n has fallen since the last rising edge: outputs are not judged yet
-    bit asserting = !rst_n && !reset_seen;
-    bit in_reset = reset_seen && cycle > 6;
+    // A reset takes effect at most RESET_DELAY cycles after rst_n falls.
+    // Transfers at those edges may be lost, so none is judged or counted;
+    // from the next edge until rst_n rises nothing may be accepted or returned.
+    bit reset_window = !rst_n && reset_edges < RESET_DELAY;
+    bit in_reset = !rst_n && reset_edges >= RESET_DELAY;
 
     for (int col = 0; col < COLUMNS; col++) begin
       bit busy_all;
       int tag;
       string fault;
 
-      if (cycle > 6 && !asserting) begin
+      if (!reset_window) begin
         if ($isunknown({recon_ready[col], pred_req_ready[col], filter_req_ready[col],
                         pred_rsp_valid[col], filter_rsp_valid[col]}))
           fail($sformatf("column %0d: a ready or response valid is unknown", col));
       end
       if (in_reset) begin
         if (recon_ready[col] !== 1'b0 || pred_req_ready[col] !== 1'b0 || filter_req_ready[col] !== 1'b0)
-          fail($sformatf("column %0d: request ready high while rst_n is low (recon %b, pred %b, filter %b)",
-                         col, recon_ready[col], pred_req_ready[col], filter_req_ready[col]));
+          fail($sformatf("column %0d: request ready high at edge %0d after rst_n fell (recon %b, pred %b, filter %b)",
+                         col, reset_edges + 1, recon_ready[col], pred_req_ready[col], filter_req_ready[col]));
         if (pred_rsp_valid[col] !== 1'b0 || filter_rsp_valid[col] !== 1'b0)
-          fail($sformatf("column %0d: response valid high while rst_n is low (pred %b, filter %b)",
-                         col, pred_rsp_valid[col], filter_rsp_valid[col]));
+          fail($sformatf("column %0d: response valid high at edge %0d after rst_n fell (pred %b, filter %b)",
+                         col, reset_edges + 1, pred_rsp_valid[col], filter_rsp_valid[col]));
       end
       if (column_off[col] && (recon_ready[col] === 1'b1 || pred_req_ready[col] === 1'b1 ||
                               filter_req_ready[col] === 1'b1))
@@ -524,17 +526,16 @@ module line_store_tb;
         recon_stall_run[col] = 0;
       end
 
+      if (reset_window)
+        continue;
+
       // request transfers
-      if (asserting) begin
-        // no transfer is counted in the cycle rst_n falls
-      end else begin
-        if (recon_valid[col] && recon_ready[col] === 1'b1)
-          request_taken(col, RECON_PORT, now);
-        if (pred_req_valid[col] && pred_req_ready[col] === 1'b1)
-          request_taken(col, PRED_PORT, now);
-        if (filter_req_valid[col] && filter_req_ready[col] === 1'b1)
-          request_taken(col, FILTER_PORT, now);
-      end
+      if (recon_valid[col] && recon_ready[col] === 1'b1)
+        request_taken(col, RECON_PORT, now);
+      if (pred_req_valid[col] && pred_req_ready[col] === 1'b1)
+        request_taken(col, PRED_PORT, now);
+      if (filter_req_valid[col] && filter_req_ready[col] === 1'b1)
+        request_taken(col, FILTER_PORT, now);
 
       // progress of every waiting request port
       for (int p = 0; p < 3; p++) begin
@@ -548,17 +549,13 @@ module line_store_tb;
         end
       end
 
-      if (asserting)
-        continue;
-
       // prediction responses
       if (pred_hold[col] && (pred_rsp_valid[col] !== 1'b1 || pred_rsp_data[col] !== pred_hold_data[col]))
         fail($sformatf("column %0d: prediction response changed or dropped before it was taken", col));
       pred_hold[col] = 0;
       if (pred_rsp_valid[col] === 1'b1) begin
         if (model.column[col].pred_expected.size() == 0) begin
-          if (!in_reset)
-            fail($sformatf("column %0d: prediction response valid without a request", col));
+          fail($sformatf("column %0d: prediction response valid without a request", col));
         end else if (pred_rsp_ready[col]) begin
           fault = model.check_pred_response(col, pred_rsp_data[col], now, tag);
           if (fault != "")
@@ -576,8 +573,7 @@ module line_store_tb;
       filter_hold[col] = 0;
       if (filter_rsp_valid[col] === 1'b1) begin
         if (model.column[col].filter_expected.size() == 0) begin
-          if (!in_reset)
-            fail($sformatf("column %0d: filter response valid without a request", col));
+          fail($sformatf("column %0d: filter response valid without a request", col));
         end else if (filter_rsp_ready[col]) begin
           fault = model.check_filter_response(col, filter_rsp_data[col], now, tag);
           if (fault != "")
@@ -1422,21 +1418,22 @@ module line_store_tb;
     workers.delete();
   endtask
 
-  // rst_n falls away from the clock edge, mid-cycle
+  // rst_n falls away from the clock edge, mid-cycle. The ports keep
+  // presenting what they hold until the reset has taken effect.
   task automatic main_reset_assert();
+    int outstanding = 0;
     kill_workers();
     @(posedge clk);
     #(period_ns * 0.3);
-    rst_n = 0;
-    reset_active = 1;
     for (int col = 0; col < COLUMNS; col++) begin
-      pred_rsp_ready[col] = 0;
-      filter_rsp_ready[col] = 0;
-      for (int p = 0; p < 3; p++) begin
-        port_agent a = agents[col][p];
-        a.flush();
-        a.progress = -1;
-      end
+      outstanding += model.column[col].pred_expected.size() + model.column[col].filter_expected.size();
+      for (int p = 0; p < 3; p++)
+        outstanding += agents[col][p].presenting;
+    end
+    if (outstanding == 0)
+      fail("rst_n fell with no traffic in flight");
+    rst_n = 0;
+    for (int col = 0; col < COLUMNS; col++) begin
       column_running[col] = 0;
       column_off[col] = 0;
       progress_check[col] = 0;
@@ -1447,6 +1444,14 @@ module line_store_tb;
     end
     open_bursts.delete();
     model.reset();
+    repeat (RESET_DELAY) @(posedge clk);
+    reset_active = 1;
+    for (int col = 0; col < COLUMNS; col++)
+      for (int p = 0; p < 3; p++) begin
+        port_agent a = agents[col][p];
+        a.flush();
+        a.progress = -1;
+      end
   endtask
 
   task automatic main_reset_release(int cycles);
@@ -1454,7 +1459,6 @@ module line_store_tb;
     #(period_ns / 4);
     rst_n = 1;
     reset_active = 0;
-    reset_release_cycle = cycle;
     last_activity = cycle;
   endtask
 
@@ -1469,7 +1473,6 @@ module line_store_tb;
     #(period_ns / 4);
     rst_n = 1;
     reset_active = 0;
-    reset_release_cycle = cycle;
     last_activity = cycle;
     repeat (8) @(posedge clk);
   endtask
@@ -1695,6 +1698,14 @@ module line_store_tb;
     snapshot_check();
   endtask
 
+  function automatic int unsigned accepted_total();
+    int unsigned total = 0;
+    for (int col = 0; col < COLUMNS; col++)
+      for (int p = 0; p < 3; p++)
+        total += agents[col][p].accepted;
+    return total;
+  endfunction
+
   // Errors and directed traffic go to column 3 while columns 0 to 2 decode
   task automatic test_apb();
     picture_t pictures[$];
@@ -1727,6 +1738,36 @@ module line_store_tb;
     apb_write(COUNTER_BASE, 32'hFFFF_FFFF);
     apb_expect(ID_ADDRESS, ID_VALUE, "ID after a write");
 
+    // APB reset alone, with column 2 disabled and a snapshot busy
+    apply_control(32'h0000_000B);
+    apb_write(COMMAND_ADDRESS, 32'h2);
+    #3.3;
+    begin
+      int unsigned taken = accepted_total();
+      if (!column_running[0] && !column_running[1] && !column_running[2])
+        fail("presetn fell with no traffic in flight");
+      presetn = 0;
+      repeat (5) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1;
+      if (accepted_total() == taken)
+        fail("the main domain took no request while the pclk domain was in reset");
+    end
+    begin
+      bit slverr;
+      apb_access(0, ID_ADDRESS, 0, value, slverr, 1);
+      if (value !== ID_VALUE || slverr !== 1'b0)
+        fail($sformatf("first APB read after presetn: %08h pslverr %0b", value, slverr));
+    end
+    apb_expect(CONTROL_ADDRESS, CONTROL_RESET, "CONTROL after presetn");
+    apb_expect(STATUS_ADDRESS, 0, "STATUS after presetn", 32'h0000_00F3);
+    apb_expect(ERRORS_ADDRESS, 0, "ERRORS after presetn");
+    for (int c = 0; c < COLUMNS; c++)
+      for (int k = 0; k < 3; k++)
+        apb_expect(COUNTER_BASE + 12'(16 * c + 4 * k), 0, "counter after presetn");
+    wait_cycles(200);
+    apply_control(32'h0000_000F);
+
     // protocol errors on column 3, which carries nothing else
     begin
       item_t q[$];
@@ -1757,30 +1798,6 @@ module line_store_tb;
     // a disabled column holds its readies low
     apply_control(32'h0000_000D);
     wait_cycles(300);
-    apply_control(32'h0000_000F);
-    snapshot_check();
-
-    // APB reset alone, with column 2 disabled and a snapshot busy
-    apply_control(32'h0000_000B);
-    apb_write(COMMAND_ADDRESS, 32'h2);
-    #3.3;
-    presetn = 0;
-    repeat (5) @(posedge pclk);
-    @(negedge pclk);
-    presetn = 1;
-    begin
-      bit slverr;
-      apb_access(0, ID_ADDRESS, 0, value, slverr, 1);
-      if (value !== ID_VALUE || slverr !== 1'b0)
-        fail($sformatf("first APB read after presetn: %08h pslverr %0b", value, slverr));
-    end
-    apb_expect(CONTROL_ADDRESS, CONTROL_RESET, "CONTROL after presetn");
-    apb_expect(STATUS_ADDRESS, 0, "STATUS after presetn", 32'h0000_0003);
-    apb_expect(ERRORS_ADDRESS, 0, "ERRORS after presetn");
-    for (int c = 0; c < COLUMNS; c++)
-      for (int k = 0; k < 3; k++)
-        apb_expect(COUNTER_BASE + 12'(16 * c + 4 * k), 0, "counter after presetn");
-    wait_cycles(200);
     apply_control(32'h0000_000F);
     snapshot_check();
     wait_columns();
