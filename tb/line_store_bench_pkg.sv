@@ -50,6 +50,7 @@ package line_store_bench_pkg;
     int slice_row;
     bit serialized;
     bit quadrants;
+    bit late_release;
   } picture_t;
 
   function automatic picture_t make_picture(int width, int rows);
@@ -64,6 +65,7 @@ package line_store_bench_pkg;
     p.slice_row = -1;
     p.serialized = 0;
     p.quadrants = 0;
+    p.late_release = 0;
     return p;
   endfunction
 
@@ -75,13 +77,13 @@ package line_store_bench_pkg;
     int width;
     int above_groups;
     int left_groups;
-    int owed_left;
     bit above_reads;
     bit last_row;
     bit edge_west;
     bit edge_east;
     bit serialized;
     bit quadrants;
+    bit late_release;
   } ctu_t;
 
   // Throughput record of one burst of transfers

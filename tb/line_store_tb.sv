@@ -10,6 +10,7 @@ module line_store_tb;
   localparam int REPORT_LIMIT = 40;
   localparam int APB_TIMEOUT = 400;
   localparam int RESET_DELAY = 4;
+  localparam int FORWARD_DISTANCE = 2;
 
   localparam bit [11:0] ID_ADDRESS = 12'h000;
   localparam bit [11:0] CONTROL_ADDRESS = 12'h004;
@@ -998,7 +999,6 @@ module line_store_tb;
 
   function automatic void build_program(int col, picture_t pictures[$]);
     column_program plan = new();
-    int owed = 32;
     foreach (pictures[p]) begin
       picture_t pic = pictures[p];
       for (int row = 0; row < pic.rows; row++)
@@ -1010,18 +1010,15 @@ module line_store_tb;
           u.width = pic.width[col];
           u.above_groups = pic.ctu_groups;
           u.left_groups = row == pic.rows - 1 ? pic.last_row_groups : pic.ctu_groups;
-          u.owed_left = owed;
-          owed = u.left_groups;
           u.above_reads = row != 0 && row != pic.slice_row;
           u.last_row = row == pic.rows - 1;
           u.edge_west = x == u.width - 1 && pic.filter_edge[col];
           u.edge_east = x == 0 && col > 0 && pic.filter_edge[col-1];
           u.serialized = pic.serialized;
           u.quadrants = pic.quadrants;
+          u.late_release = pic.late_release && u.edge_east;
           if (u.width * u.above_groups > ABOVE_GROUPS)
             $fatal(1, "picture %0d is wider than a tile column", p);
-          if (u.edge_east && u.left_groups > u.owed_left)
-            $fatal(1, "picture %0d: an edge fetch would cover left groups that nothing owes", p);
           plan.ctus.push_back(u);
           plan.above_written.push_back(0);
           plan.right_written.push_back(0);
@@ -1057,33 +1054,42 @@ module line_store_tb;
           above.push_back(read_item(0, odd, base + u.above_groups + stimulus.below(4), 0));
 
       if (u.quadrants) begin
-        // left neighbours of the two left quadrants, before and after the
-        // CTU's first right-column writes
-        int split = u.owed_left < 16 ? u.owed_left : 16;
-        if (u.x != 0)
-          for (int g = 0; g < split; g++)
-            above.push_back(read_item(1, odd, g, 0));
+        // left neighbours in the upper and lower quadrants, before and after
+        // the CTU writes the upper half of its right column
+        if (u.x != 0) begin
+          for (int g = 0; g < u.left_groups; g++)
+            if (g < LEFT_GROUPS / 2 || g % 4 == 1)
+              above.push_back(read_item(1, odd, g, 0));
+        end
         push_items(col, PRED_PORT, above, c * 8 + 1);
         wait_progress(col, RECON_PORT, c * 8 + 1);
         if (u.x != 0) begin
-          for (int g = split; g < u.owed_left; g++)
-            left.push_back(read_item(1, odd, g, 0));
-          for (int g = 0; g < 4 && g < u.owed_left; g++)
-            left.push_back(read_item(1, odd, g, 0));
+          for (int g = 0; g < u.left_groups; g++)
+            if (g >= LEFT_GROUPS / 2 || g % 4 == 2)
+              left.push_back(read_item(1, odd, g, 0));
         end
-        add_release(left, 1, odd, 0, u.owed_left);
+        add_release(left, 1, odd, 0, LEFT_GROUPS);
         push_items(col, PRED_PORT, left, c * 8 + 7);
         continue;
       end
 
-      if (u.x == 0)
-        add_release(left, 1, odd, 0, u.owed_left);
-      else
-        add_reads(left, PRED_PORT, 1, odd, 0, u.owed_left, u.serialized || simple_reads, 0, 0, unused);
+      // every reader releases all 32 left groups, whatever the CTU's height
+      if (u.x == 0) begin
+        add_release(left, 1, odd, 0, LEFT_GROUPS);
+      end else begin
+        add_reads(left, PRED_PORT, 1, odd, 0, u.left_groups, u.serialized || simple_reads, 0, 0, unused);
+        add_release(left, 1, odd, u.left_groups, LEFT_GROUPS - u.left_groups);
+      end
 
       if (u.serialized) begin
         run_slot(col, c, 0, PRED_PORT, left, u.x != 0);
         run_slot(col, c, 1, PRED_PORT, above, u.above_reads);
+      end else if (u.late_release) begin
+        // the left column behind an edge fetch is released only after the
+        // CTU's own writes have been accepted
+        push_items(col, PRED_PORT, above, c * 8 + 7);
+        wait_progress(col, RECON_PORT, c * 8 + 7);
+        push_items(col, PRED_PORT, left, -1);
       end else begin
         if (stimulus.chance(50)) begin
           all = {left, above};
@@ -1094,6 +1100,14 @@ module line_store_tb;
       end
     end
   endtask
+
+  // CTU c writes the right column that the next CTU's edge fetch replaces,
+  // and sends none of it east, so its writes may come in any order
+  function automatic bit fetch_follows(int col, int c);
+    return c + 1 < programs[col].ctus.size() && programs[col].ctus[c+1].edge_east &&
+           !programs[col].ctus[c].edge_west && !programs[col].ctus[c].serialized &&
+           !programs[col].ctus[c].quadrants;
+  endfunction
 
   task automatic recon_program(int col, bit first_ungated);
     for (int c = 0; c < programs[col].ctus.size(); c++) begin
@@ -1112,10 +1126,10 @@ module line_store_tb;
         shuffle(order);
       foreach (order[i])
         bottom.push_back(recon_item(0, odd, order[i]));
-      for (int g = 0; g < u.left_groups; g++) begin
+      for (int g = 0; g < LEFT_GROUPS; g++) begin
         item_t item = recon_item(1, odd, g);
         item.request.tile_edge = u.edge_west;
-        item.request.last = u.edge_west && g == u.left_groups - 1;
+        item.request.last = u.edge_west && g == LEFT_GROUPS - 1;
         right.push_back(item);
       end
 
@@ -1123,16 +1137,22 @@ module line_store_tb;
         run_slot(col, c, 4, RECON_PORT, bottom, 1);
         run_slot(col, c, 5, RECON_PORT, right, 1);
       end else if (u.quadrants) begin
-        int split = u.left_groups < 16 ? u.left_groups : 16;
         item_t first_half[$];
-        for (int g = 0; g < split; g++)
+        for (int g = 0; g < LEFT_GROUPS / 2; g++)
           first_half.push_back(right[g]);
-        for (int g = split; g < u.left_groups; g++)
+        for (int g = LEFT_GROUPS / 2; g < LEFT_GROUPS; g++)
           all.push_back(right[g]);
         all = {all, bottom};
         wait_progress(col, PRED_PORT, c * 8 + 1);
         push_items(col, RECON_PORT, first_half, c * 8 + 1);
         wait_progress(col, PRED_PORT, c * 8 + 7);
+        push_items(col, RECON_PORT, all, c * 8 + 7);
+      end else if (fetch_follows(col, c)) begin
+        // group 0 last, so that the next CTU's edge fetch of group 0 can
+        // meet the write before it reaches the macros
+        wait_progress(col, PRED_PORT, c * 8 + 7);
+        right.reverse();
+        all = {bottom, right};
         push_items(col, RECON_PORT, all, c * 8 + 7);
       end else begin
         if (!(first_ungated && c == 0))
@@ -1187,16 +1207,16 @@ module line_store_tb;
         int tag = new_burst(col, FILTER_PORT, u.left_groups, 1);
         bit [31:0] unused = 0;
         item_t reads[$];
-        if (u.left_groups > 1 && stimulus.chance(50)) begin
-          item_t item = release_item(1, odd, 0, u.left_groups);
+        if (stimulus.chance(50)) begin
+          item_t item = release_item(1, odd, 0, LEFT_GROUPS);
           item.request.tile_edge = 1;
           item.request.last = 1;
           left.push_back(item);
         end else begin
-          for (int g = 0; g < u.left_groups; g++) begin
+          for (int g = 0; g < LEFT_GROUPS; g++) begin
             item_t item = release_item(1, odd, g);
             item.request.tile_edge = 1;
-            item.request.last = g == u.left_groups - 1;
+            item.request.last = g == LEFT_GROUPS - 1;
             left.push_back(item);
           end
         end
@@ -1206,12 +1226,13 @@ module line_store_tb;
         foreach (reads[i])
           reads[i].tag = tag;
         left = {left, reads};
-        add_release(left, 1, odd, u.left_groups, u.owed_left - u.left_groups);
+        add_release(left, 1, odd, u.left_groups, LEFT_GROUPS - u.left_groups);
       end else if (u.x == 0) begin
-        add_release(left, 1, odd, 0, u.owed_left);
+        add_release(left, 1, odd, 0, LEFT_GROUPS);
       end else begin
-        add_reads(left, FILTER_PORT, 1, odd, 0, u.owed_left, u.serialized || simple_reads,
+        add_reads(left, FILTER_PORT, 1, odd, 0, u.left_groups, u.serialized || simple_reads,
                   !u.serialized && !u.edge_west, u.left_groups, right_written);
+        add_release(left, 1, odd, u.left_groups, LEFT_GROUPS - u.left_groups);
       end
 
       if (!u.above_reads)
@@ -1231,7 +1252,15 @@ module line_store_tb;
         continue;
       end
 
-      // reads of CTU c run one CTU ahead of the writes of CTU c - 1
+      // Reads of CTU c run one CTU ahead of the writes of CTU c - 1, except
+      // before an edge fetch, which then follows the writes of its groups.
+      if (pending >= 0 && fetch_follows(col, pending)) begin
+        filter_writes(col, pending, writes_above, writes_right);
+        writes_right.reverse();
+        all = {writes_above, writes_right};
+        push_items(col, FILTER_PORT, all, -1);
+        pending = -1;
+      end
       all = {left, above};
       push_items(col, FILTER_PORT, all, c * 8 + 7);
       if (pending >= 0) begin
@@ -1569,6 +1598,7 @@ module line_store_tb;
     p = make_picture(2, 3);
     p.width = '{2, 1, 2, 1};
     p.filter_edge = '{1, 1, 1, 1};
+    p.late_release = 1;
     pictures.push_back(p);
     for (int col = 0; col < COLUMNS; col++)
       build_program(col, pictures);
@@ -1825,6 +1855,14 @@ module line_store_tb;
       $display("NOTE cycle %0d: %s", tag_cycle[a], what);
   endtask
 
+  task automatic expect_distance(int a, int b, int distance, string what);
+    if (!tag_cycle.exists(a) || !tag_cycle.exists(b) || tag_cycle[b] - tag_cycle[a] != distance)
+      fail($sformatf("ordering case not reached, %s: accepted in cycles %0d and %0d", what,
+                     tag_cycle.exists(a) ? tag_cycle[a] : -1, tag_cycle.exists(b) ? tag_cycle[b] : -1));
+    else
+      $display("NOTE cycle %0d: %s", tag_cycle[b], what);
+  endtask
+
   task automatic test_ordering();
     int t_read, t_write, t_other, t_second;
     item_t item;
@@ -1880,7 +1918,19 @@ module line_store_tb;
     settle();
     expect_same_cycle(t_read, t_other, "prediction and filter ask for one macro in one cycle");
 
-    // forwarding of a write that is visible but not yet in the macros
+    // a read and a write of one group in one cycle with the reader's bit
+    // clear: the read waits for the write and returns it
+    issue(PRED_PORT, release_item(0, 0, 11));
+    issue(FILTER_PORT, release_item(0, 0, 11));
+    settle();
+    t_write = new_tag();
+    t_read = new_tag();
+    issue(RECON_PORT, recon_item(0, 0, 11), t_write);
+    issue(PRED_PORT, read_item(0, 0, 11, 0), t_read);
+    settle();
+    expect_same_cycle(t_read, t_write, "read and write of one group in one cycle, reader's bit clear");
+
+    // reads right behind a write of the group
     issue(PRED_PORT, release_item(0, 0, 9));
     issue(FILTER_PORT, release_item(0, 0, 9));
     settle();
@@ -1894,6 +1944,23 @@ module line_store_tb;
     settle();
     if (tag_cycle[t_read] - tag_cycle[t_write] > 2)
       fail("ordering case not reached: read right behind a write");
+
+    // Prediction reads of odd groups hold the macros that a write of group
+    // 13 needs, so the read of 13 is served from the queue, at the latency
+    // of any other read.
+    issue(PRED_PORT, release_item(0, 0, 13));
+    issue(FILTER_PORT, release_item(0, 0, 13));
+    settle();
+    t_write = new_tag();
+    t_read = new_tag();
+    issue(RECON_PORT, recon_item(0, 0, 13), t_write);
+    for (int i = 0; i < 6; i++)
+      if (i == FORWARD_DISTANCE)
+        issue(PRED_PORT, read_item(0, 0, 13, 0), t_read, 1);
+      else
+        issue(PRED_PORT, read_item(0, 0, 101 + 2 * i, 0), -1, 1);
+    settle();
+    expect_distance(t_write, t_read, FORWARD_DISTANCE, "read of a write held out of the macros by reads");
 
     // a release of a clear bit waits for the next write and holds its port
     issue(PRED_PORT, release_item(0, 0, 9));
@@ -1970,6 +2037,8 @@ module line_store_tb;
     issue(FILTER_PORT, read_item(1, 0, 3, 0));
     settle();
 
+    edge_fetch_order();
+
     // protocol errors, still executed
     item = read_item(1, 1, 3, 0);
     item.request.group = 9'h023;
@@ -1984,6 +2053,60 @@ module line_store_tb;
     snapshot_check();
     apb_expect(ERRORS_ADDRESS, 0, "ERRORS after clear");
     column_running[0] = 0;
+  endtask
+
+  task automatic issue_to(int col, int port, item_t item, int tag = -1);
+    port_agent a = agents[col][port];
+    item.tag = tag;
+    a.queue.push_back(item);
+  endtask
+
+  function automatic item_t fetch_item(int group, bit last);
+    item_t item = release_item(1, 0, group);
+    item.request.tile_edge = 1;
+    item.request.last = last;
+    return item;
+  endfunction
+
+  // Edge fetches in column 3 that follow a write of their group, one still
+  // in the reconstruction queue behind prediction reads and one from the
+  // filter. Both reads after the fetches must return column 2's record.
+  task automatic edge_fetch_order();
+    item_t item;
+    column_running[2] = 1;
+    column_running[3] = 1;
+    for (int g = 0; g < LEFT_GROUPS; g++) begin
+      item = recon_item(1, 0, g);
+      item.request.tile_edge = 1;
+      item.request.last = g == LEFT_GROUPS - 1;
+      issue_to(2, RECON_PORT, item);
+      item = filter_write_item(1, 0, g);
+      item.request.tile_edge = 1;
+      item.request.last = g == LEFT_GROUPS - 1;
+      issue_to(2, FILTER_PORT, item);
+    end
+    wait_idle(2);
+
+    // group 0 of half 1, written again while prediction reads hold its macros
+    issue_to(3, PRED_PORT, release_item(1, 0, 0));
+    issue_to(3, FILTER_PORT, release_item(1, 0, 0));
+    wait_idle(3);
+    issue_to(3, RECON_PORT, recon_item(1, 1, 0));
+    for (int g = 1; g < 15; g++)
+      issue_to(3, PRED_PORT, read_item(1, 0, g, 0));
+    issue_to(3, FILTER_PORT, fetch_item(0, 0));
+    issue_to(3, FILTER_PORT, read_item(1, 0, 0, 1));
+    wait_idle(3);
+
+    // group 1 of half 1, its sao and fctx written right before the fetch
+    issue_to(3, FILTER_PORT, filter_write_item(1, 1, 1));
+    issue_to(3, FILTER_PORT, fetch_item(1, 1));
+    for (int g = 2; g < 16; g++)
+      issue_to(3, FILTER_PORT, read_item(1, 0, g, 0));
+    issue_to(3, FILTER_PORT, read_item(1, 0, 1, 1));
+    wait_idle(3);
+    column_running[2] = 0;
+    column_running[3] = 0;
   endtask
 
   task automatic wait_idle_except_pred();
