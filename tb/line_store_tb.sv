@@ -302,6 +302,7 @@ module line_store_tb;
   logic [185:0]    pred_hold_data[COLUMNS];
   logic [429:0]    filter_hold_data[COLUMNS];
   bit              first_cycle_check = 0;
+  bit              error_stream = 0;
   int              recon_stall_max[COLUMNS];
   int              recon_stall_run[COLUMNS];
 
@@ -1824,6 +1825,28 @@ module line_store_tb;
     snapshot_check();
     apb_expect(ERRORS_ADDRESS, 0, "ERRORS after clear");
     apb_expect(COUNTER_BASE + 12'h34, 3, "PRED_COUNT3 after clear");
+
+    // An empty request in every cycle from before an apply that clears the
+    // errors until after it has completed, so that one meets the clear.
+    error_stream = 1;
+    fork
+      begin
+        port_agent a = agents[3][PRED_PORT];
+        while (error_stream) begin
+          if (a.queue.size() < 2)
+            a.queue.push_back(make_item(blank_request()));
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(20);
+    apply_control(32'h0000_010F);
+    wait_cycles(20);
+    error_stream = 0;
+    wait_idle(3);
+    snapshot_check();
+    apb_expect(ERRORS_ADDRESS, 32'h0000_0080, "ERRORS after a clear among errors");
+    apply_control(32'h0000_010F);
 
     // a disabled column holds its readies low
     apply_control(32'h0000_000D);
