@@ -316,7 +316,7 @@ package line_store_model_pkg;
       span(r, first, last, range_fault);
       if (range_fault)
         c.range_error = 1;
-      fetch = r.release_op && !r.read && r.tile_edge && r.left && col > 0;
+      fetch = r.release_op && !r.read && !r.write && r.tile_edge && r.left && col > 0;
 
       // read first: a write in the same request is not seen
       if (r.read) begin

@@ -1228,6 +1228,22 @@ module line_store_tb;
           reads[i].tag = tag;
         left = {left, reads};
         add_release(left, 1, odd, u.left_groups, LEFT_GROUPS - u.left_groups);
+      end else if (u.edge_west && !u.serialized && !u.quadrants && stimulus.chance(50)) begin
+        // The right column goes east in requests that also release the same
+        // left group. With write set, tile_edge makes no edge fetch.
+        for (int g = 0; g < u.left_groups && u.x != 0; g++)
+          left.push_back(read_item(1, odd, g, 0));
+        for (int g = 0; g < LEFT_GROUPS; g++) begin
+          item_t item = release_item(1, odd, g);
+          if (g < u.left_groups) begin
+            item.request.write = 1;
+            item.request.data = stimulus.record();
+            item.request.tile_edge = 1;
+            item.request.last = g == u.left_groups - 1;
+            right_written[g] = 1;
+          end
+          left.push_back(item);
+        end
       end else if (u.x == 0) begin
         add_release(left, 1, odd, 0, LEFT_GROUPS);
       end else begin
