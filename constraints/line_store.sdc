@@ -123,7 +123,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # rst_n and presetn are asynchronous and go only to their two-stage
 # synchronizers, so they get the same bound and no hold check.
 
-# Raw resets into their synchronizers
+# Raw resets into their synchronizers. Each is given a delay of 0 on the
+# clock of its synchronizer, so that the layout's timer has an arrival to
+# bound and sees the first stage's input as constrained.
+port_budget $outside(clk) 0 [get_ports rst_n]
+port_budget $outside(pclk) 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $crossing_bound
 
 # Raw resets arrive at any time: no hold relation to either clock
