@@ -104,6 +104,6 @@ flow-check-test: $(FLOW_TECH) flow/check_test.tcl flow/checks.tcl
 	echo "the stage checks refused the bad design as expected"
 
 # CI: tile_column from synthesis through placement, its floorplan check, and
-# the own tests of both checks
+# the tests of both checks on bad inputs
 .PHONY: ci-flow
 ci-flow: floorplan-check-test flow-check-test tile_column-check
