@@ -353,11 +353,38 @@ module line_store_tb;
   // transfers of the next rising edge.
   // ---------------------------------------------------------------------
 
-  function automatic void advance(port_agent a);
+  // Fields that the request does not use get random values
+  function automatic void scramble(int port, ref request_t r);
+    bit [31:0] bits = noise.next();
+    bit edge_used;
+    if (port == RECON_PORT) begin
+      if (!r.left)
+        r.tile_edge = bits[0];
+      if (!r.left || !r.tile_edge)
+        r.last = bits[1];
+      return;
+    end
+    if (!r.release_op || r.read)
+      r.release_ctu = bits[2];
+    if (!r.release_op || r.read || !r.release_ctu)
+      r.count = bits[7:3];
+    if (port == FILTER_PORT) begin
+      edge_used = r.left && (r.write || (r.release_op && !r.read));
+      if (!edge_used)
+        r.tile_edge = bits[8];
+      if (!edge_used || !r.tile_edge)
+        r.last = bits[9];
+      if (!r.write)
+        r.data = {11{noise.next()}};
+    end
+  endfunction
+
+  function automatic void advance(port_agent a, int port);
     if (reset_active || a.presenting)
       return;
     if (!a.holding && a.queue.size() != 0) begin
       a.current = a.queue.pop_front();
+      scramble(port, a.current.request);
       a.holding = 1;
       a.wait_cycles = a.current.gap;
     end
@@ -379,7 +406,7 @@ module line_store_tb;
 
       // reconstruction
       a = agents[col][RECON_PORT];
-      advance(a);
+      advance(a, RECON_PORT);
       r = a.presenting ? a.current.request : blank_request();
       if (!a.presenting) begin
         r.group = idle[8:0];
@@ -398,7 +425,7 @@ module line_store_tb;
 
       // prediction request
       a = agents[col][PRED_PORT];
-      advance(a);
+      advance(a, PRED_PORT);
       r = a.presenting ? a.current.request : blank_request();
       if (!a.presenting) begin
         r.read = idle[12];
@@ -416,7 +443,7 @@ module line_store_tb;
 
       // filter request
       a = agents[col][FILTER_PORT];
-      advance(a);
+      advance(a, FILTER_PORT);
       r = a.presenting ? a.current.request : blank_request();
       if (!a.presenting) begin
         r.read = idle[14];
@@ -1595,6 +1622,11 @@ module line_store_tb;
     p = make_picture(1, 3);
     p.slice_row = 1;
     pictures.push_back(p);
+    // column 0 spans all 512 above-row groups
+    p = make_picture(16, 2);
+    p.width = '{16, 6, 10, 3};
+    p.filter_edge = '{1, 1, 1, 0};
+    pictures.push_back(p);
     start_decode(pictures, 1);
     wait_columns();
   endtask
@@ -2076,6 +2108,14 @@ module line_store_tb;
     issue(FILTER_PORT, read_item(1, 0, 3, 0));
     settle();
 
+    // a filter read right behind a filter write of its left group, and one
+    // right behind an above-row write, which it must not see
+    issue(FILTER_PORT, filter_write_item(1, 1, 6));
+    issue(FILTER_PORT, read_item(1, 0, 6, 0));
+    issue(FILTER_PORT, filter_write_item(0, 0, 38));
+    issue(FILTER_PORT, read_item(1, 0, 6, 0));
+    settle();
+
     edge_fetch_order();
 
     // protocol errors, still executed
@@ -2143,6 +2183,28 @@ module line_store_tb;
     for (int g = 2; g < 16; g++)
       issue_to(3, FILTER_PORT, read_item(1, 0, g, 0));
     issue_to(3, FILTER_PORT, read_item(1, 0, 1, 1));
+    wait_idle(3);
+
+    // A filter write to group 2 while its fetch waits for column 2's next
+    // row waits in turn, and the read after it returns the fetched pend and
+    // meta with the written sao and fctx.
+    issue_to(3, FILTER_PORT, fetch_item(2, 1));
+    issue_to(3, FILTER_PORT, filter_write_item(1, 1, 2));
+    issue_to(3, FILTER_PORT, read_item(1, 0, 2, 1));
+    wait_cycles(40);
+    issue_to(2, PRED_PORT, release_item(1, 1, 0, LEFT_GROUPS));
+    issue_to(2, FILTER_PORT, release_item(1, 1, 0, LEFT_GROUPS));
+    for (int g = 0; g < LEFT_GROUPS; g++) begin
+      item = recon_item(1, 0, g);
+      item.request.tile_edge = 1;
+      item.request.last = g == LEFT_GROUPS - 1;
+      issue_to(2, RECON_PORT, item);
+      item = filter_write_item(1, 0, g);
+      item.request.tile_edge = 1;
+      item.request.last = g == LEFT_GROUPS - 1;
+      issue_to(2, FILTER_PORT, item);
+    end
+    wait_idle(2);
     wait_idle(3);
     column_running[2] = 0;
     column_running[3] = 0;
