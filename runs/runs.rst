@@ -1,0 +1,77 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS and hold at
+FF in ``func``, with 5% derate and 28 ps uncertainty on the 943 ps clock.
+Before the clock tree, clocks are ideal and hold is not repaired. Figures of
+``line_store`` rest on the abstract of the placed partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis
+     - 30a65df
+     - ``tile_column``
+     - synthesis, depth 4
+     - +74
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 31,659 cells
+     - First synthesis and the queue depth
+   * - first synthesis
+     - 30a65df
+     - ``line_store``
+     - synthesis, partition as a box
+     - +288
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 11,107 cells
+     - First synthesis and the queue depth
+   * - place-1
+     - 30a65df
+     - ``tile_column``
+     - detailed placement, depth 4
+     - +82.5
+     - 0
+     - -6.9
+     - not routed
+     - not routed
+     - 6,303 (58.7%)
+     - tile_column placement
+   * - place-2
+     - df7f8ae
+     - ``tile_column``
+     - detailed placement, depth 4, ports buffered
+     - +90.7
+     - 0
+     - +5.3
+     - 0 in a scratch global route
+     - not routed
+     - 6,432 (59.0%)
+     - tile_column placement
+   * - line_store place-2
+     - 83c49c5
+     - ``line_store``
+     - detailed placement
+     - +94.2
+     - 0
+     - -1.9
+     - 0 in a scratch global route
+     - not routed
+     - 3,104 own (80.3% of the top's rows)
+     - line_store placement
