@@ -2,8 +2,8 @@
 // goes as a whole, so its read needs the pending bit and a macro slot, its
 // write a buffer entry (and the east FIFO on a tile edge) and its release
 // every bit of its range. Every part also waits while a group it touches
-// has an edge fetch in progress. A release without read marked as a tile
-// edge becomes an edge fetch, which keeps the pending bits.
+// has an edge fetch in progress. A release without read or write marked as
+// a tile edge becomes an edge fetch, which keeps the pending bits.
 module filter_port (
   input  logic         clk,
   input  logic         reset,
@@ -97,7 +97,7 @@ module filter_port (
   assign write_index = left ? {3'b000, ctu_odd, group[4:0]} : group;
   assign group_low = group[4:0];
   assign ranged = release_group && !read && release_ctu;
-  assign fetch = release_group && !read && tile_edge && left && west_present;
+  assign fetch = release_group && !read && !write && tile_edge && left && west_present;
   assign edge_write = write && left && tile_edge && east_present;
 
   group_range u_range (
