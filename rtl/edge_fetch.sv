@@ -1,7 +1,7 @@
 // Edge fetch engine for the west tile edge. Jobs name a half and a range
 // of groups, and the engine walks each range in order, reading a group from
-// the west edge store once the pipe has released it and no buffered write
-// to it is left. A landed group is written to the left stores in the next
+// the west edge store once no visible write to it is left in the queue or
+// the filter write buffer. The pipe is not waited for. A landed group is written to the left stores in the next
 // cycle ahead of every other access, so one landing register serves any
 // number of reads in flight and the response needs no backpressure.
 module edge_fetch (
@@ -17,7 +17,6 @@ module edge_fetch (
   output logic         room,
 
   output logic [5:0]   check_word,
-  input  logic         pred_pending,
   input  logic         queue_match,
   input  logic         buffer_match,
 
@@ -56,7 +55,7 @@ module edge_fetch (
 
   assign room = !second_valid;
   assign check_word = {head_half, head_group};
-  assign issue = head_valid && !edge_rd_valid && !in_flight[2] && !pred_pending && !queue_match && !buffer_match;
+  assign issue = head_valid && !edge_rd_valid && !in_flight[2] && !queue_match && !buffer_match;
   assign done = issue && head_group == head_final;
 
   always_ff @(posedge clk) begin

@@ -18,9 +18,6 @@ module pending_bits (
   input  logic [5:0]              write_word,
   output logic                    write_busy,
 
-  input  logic [5:0]              fetch_word,
-  output logic                    fetch_pred,
-
   input  logic                    push_left,
   input  logic [8:0]              push_index,
   output logic                    push_pred,
@@ -50,7 +47,6 @@ module pending_bits (
   assign filter_block = filter_left ? filter_side[filter_block_index[0]] : filter_above[filter_block_index];
   assign busy_block = busy[filter_block_index[0]];
   assign write_busy = busy[write_word[5]][write_word[4:0]];
-  assign fetch_pred = pred_side[fetch_word[5]][fetch_word[4:0]];
 
   // queue lookup
   always_comb begin

@@ -252,7 +252,6 @@ module tile_column #(
   logic                        set_left;
   logic [8:0]                  set_index;
   logic [5:0]                  fetch_word;
-  logic                        fetch_pred_pending;
   logic                        fetch_write;
   logic [5:0]                  fetch_write_word;
   logic [465:0]                fetch_write_data;
@@ -269,8 +268,6 @@ module tile_column #(
     .busy_block         (busy_block),
     .write_word         (filter_write_index[5:0]),
     .write_busy         (filter_write_busy),
-    .fetch_word         (fetch_word),
-    .fetch_pred         (fetch_pred_pending),
     .push_left          (queue_push_left),
     .push_index         (queue_push_index),
     .push_pred          (push_pred_pending),
@@ -393,7 +390,6 @@ module tile_column #(
     .push_last      (filter_last),
     .room           (fetch_room),
     .check_word     (fetch_word),
-    .pred_pending   (fetch_pred_pending),
     .queue_match    (fetch_queue_match),
     .buffer_match   (fetch_buffer_match),
     .edge_rd_valid  (edge_rd_valid),
