@@ -37,13 +37,22 @@ module transfer_counters (
     end
   end
 
-  // a new error in the cycle of a clear stays set
+  // The errors are registered like the clear, which arrives a cycle late
+  // through its pin register, so an error recorded in the cycle of the clear
+  // meets it here and stays set.
+  logic range_recorded;
+  logic empty_recorded;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      range_recorded <= 1'b0;
+      empty_recorded <= 1'b0;
       errors <= '0;
     end else begin
-      errors[0] <= range_error || (errors[0] && !clear_errors);
-      errors[1] <= empty_error || (errors[1] && !clear_errors);
+      range_recorded <= range_error;
+      empty_recorded <= empty_error;
+      errors[0] <= range_recorded || (errors[0] && !clear_errors);
+      errors[1] <= empty_recorded || (errors[1] && !clear_errors);
     end
   end
 
