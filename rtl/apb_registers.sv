@@ -39,11 +39,14 @@ module apb_registers (
 
   // APB access
   logic pready_q;
+  logic pready;
   logic sample;
   logic write_access;
 
-  assign sample = apb_psel && !(apb_penable && pready_q);
-  assign write_access = apb_psel && apb_penable && apb_pwrite && pready_q;
+  // no access completes in a cycle the reset is on
+  assign pready = pready_q && rst_n;
+  assign sample = apb_psel && !(apb_penable && pready);
+  assign write_access = apb_psel && apb_penable && apb_pwrite && pready;
 
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
@@ -214,7 +217,7 @@ module apb_registers (
   end
 
   assign apb_prdata = prdata_q;
-  assign apb_pready = pready_q;
+  assign apb_pready = pready;
   assign apb_pslverr = pslverr_q;
   assign apply_request = request_q[APPLY];
   assign apply_control = apply_control_q;

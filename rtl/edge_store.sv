@@ -69,12 +69,20 @@ module edge_store (
     if (!local_rst_n) begin
       head_valid_q <= 1'b0;
       spare_valid_q <= 1'b0;
-      wr_ready_q <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid_q <= spare_valid_q || write_accept;
       end
       spare_valid_q <= (spare_valid_q || write_accept) && !head_free;
+    end
+  end
+
+  // Both readies are cleared from rst_n a cycle ahead of the local reset, so
+  // that they are low in its first cycle.
+  always_ff @(posedge clk) begin
+    if (!local_rst_n || !rst_n) begin
+      wr_ready_q <= 1'b0;
+    end else begin
       wr_ready_q <= !((spare_valid_q || write_accept) && !head_free);
     end
   end
@@ -116,9 +124,15 @@ module edge_store (
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       fetch_valid_q <= 1'b0;
-      rd_ready_q <= 1'b0;
     end else begin
       fetch_valid_q <= fetch_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n || !rst_n) begin
+      rd_ready_q <= 1'b0;
+    end else begin
       rd_ready_q <= !fetch_valid_next;
     end
   end

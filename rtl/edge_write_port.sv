@@ -33,17 +33,18 @@ module edge_write_port (
     .WIDTH (353),
     .GATED (1'b1)
   ) u_fifo (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .enable    (1'b1),
-    .in_valid  (recon_push || filter_push),
-    .in_ready  (room),
-    .in_data   (recon_ready ? {1'b0, recon_last, recon_group, recon_data}
+    .clk         (clk),
+    .reset       (reset),
+    .ready_reset (1'b0),
+    .scan_en     (scan_en),
+    .enable      (1'b1),
+    .in_valid    (recon_push || filter_push),
+    .in_ready    (room),
+    .in_data     (recon_ready ? {1'b0, recon_last, recon_group, recon_data}
                             : {1'b1, filter_last, filter_group, 226'b0, filter_data}),
-    .out_valid (edge_wr_valid),
-    .out_ready (edge_wr_ready),
-    .out_data  ({edge_wr_filter, edge_wr_last, edge_wr_group, edge_wr_data})
+    .out_valid   (edge_wr_valid),
+    .out_ready   (edge_wr_ready),
+    .out_data    ({edge_wr_filter, edge_wr_last, edge_wr_group, edge_wr_data})
   );
 
   one_writer: assert property (@(posedge clk) disable iff (reset) !(recon_push && filter_push));

@@ -7,6 +7,7 @@
 module filter_port (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
   input  logic         enable,
   input  logic         west_present,
@@ -68,17 +69,18 @@ module filter_port (
     .WIDTH (142),
     .GATED (1'b1)
   ) u_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .enable    (enable),
-    .in_valid  (req_valid),
-    .in_ready  (req_ready),
-    .in_data   ({req_read, req_write, req_release, req_release_ctu, req_count, req_left, req_ctu_odd,
+    .clk         (clk),
+    .reset       (reset),
+    .ready_reset (port_reset),
+    .scan_en     (scan_en),
+    .enable      (enable),
+    .in_valid    (req_valid),
+    .in_ready    (req_ready),
+    .in_data     ({req_read, req_write, req_release, req_release_ctu, req_count, req_left, req_ctu_odd,
                  req_tile_edge, req_last, req_group, req_data}),
-    .out_valid (head_valid),
-    .out_ready (issue),
-    .out_data  ({read, write, release_group, release_ctu, count, left, ctu_odd, tile_edge, last, group, data})
+    .out_valid   (head_valid),
+    .out_ready   (issue),
+    .out_data    ({read, write, release_group, release_ctu, count, left, ctu_odd, tile_edge, last, group, data})
   );
 
   // left-column halves

@@ -9,6 +9,7 @@ module filter_read #(
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   port_reset,
   input  logic                   scan_en,
 
   input  logic                   issue,
@@ -111,16 +112,17 @@ module filter_read #(
     .WIDTH (430),
     .DEPTH (4)
   ) u_response (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .reserve   (issue),
-    .space     (space),
-    .in_valid  (align_valid),
-    .in_data   (response),
-    .out_valid (rsp_valid),
-    .out_ready (rsp_ready),
-    .out_data  (rsp_data)
+    .clk         (clk),
+    .reset       (reset),
+    .valid_reset (port_reset),
+    .scan_en     (scan_en),
+    .reserve     (issue),
+    .space       (space),
+    .in_valid    (align_valid),
+    .in_data     (response),
+    .out_valid   (rsp_valid),
+    .out_ready   (rsp_ready),
+    .out_data    (rsp_data)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module prediction_port (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_reset,
   input  logic        scan_en,
   input  logic        enable,
 
@@ -41,16 +42,17 @@ module prediction_port (
     .WIDTH (19),
     .GATED (1'b0)
   ) u_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .enable    (enable),
-    .in_valid  (req_valid),
-    .in_ready  (req_ready),
-    .in_data   ({req_read, req_release, req_release_ctu, req_count, req_left, req_ctu_odd, req_group}),
-    .out_valid (head_valid),
-    .out_ready (issue),
-    .out_data  ({read, release_group, release_ctu, count, left, ctu_odd, group})
+    .clk         (clk),
+    .reset       (reset),
+    .ready_reset (port_reset),
+    .scan_en     (scan_en),
+    .enable      (enable),
+    .in_valid    (req_valid),
+    .in_ready    (req_ready),
+    .in_data     ({req_read, req_release, req_release_ctu, req_count, req_left, req_ctu_odd, req_group}),
+    .out_valid   (head_valid),
+    .out_ready   (issue),
+    .out_data    ({read, release_group, release_ctu, count, left, ctu_odd, group})
   );
 
   // left-column half

@@ -2,6 +2,7 @@
 module reconstruction_port (
   input  logic         clk,
   input  logic         reset,
+  input  logic         port_reset,
   input  logic         scan_en,
   input  logic         enable,
   input  logic         east_present,
@@ -38,16 +39,17 @@ module reconstruction_port (
     .WIDTH (359),
     .GATED (1'b1)
   ) u_buffer (
-    .clk       (clk),
-    .reset     (reset),
-    .scan_en   (scan_en),
-    .enable    (enable),
-    .in_valid  (recon_valid),
-    .in_ready  (recon_ready),
-    .in_data   ({recon_left, recon_ctu_odd, recon_tile_edge, recon_last, recon_group, recon_data}),
-    .out_valid (head_valid),
-    .out_ready (push),
-    .out_data  ({push_left, ctu_odd, tile_edge, last, group, data})
+    .clk         (clk),
+    .reset       (reset),
+    .ready_reset (port_reset),
+    .scan_en     (scan_en),
+    .enable      (enable),
+    .in_valid    (recon_valid),
+    .in_ready    (recon_ready),
+    .in_data     ({recon_left, recon_ctu_odd, recon_tile_edge, recon_last, recon_group, recon_data}),
+    .out_valid   (head_valid),
+    .out_ready   (push),
+    .out_data    ({push_left, ctu_odd, tile_edge, last, group, data})
   );
 
   // a write goes to the half of its own CTU

@@ -9,6 +9,7 @@ module response_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             valid_reset,
   input  logic             scan_en,
   input  logic             reserve,
   output logic             space,
@@ -73,12 +74,19 @@ module response_buffer #(
       stored <= '0;
       read_pointer <= '0;
       write_pointer <= '0;
-      out_valid <= 1'b0;
     end else begin
       credits <= pop ? credits_popped : credits_held;
       stored <= out_free ? stored_freed : stored_held;
       read_pointer <= out_free ? read_freed : read_pointer;
       write_pointer <= out_free ? write_freed : write_held;
+    end
+  end
+
+  // valid_reset can clear the output valid ahead of the rest
+  always_ff @(posedge clk) begin
+    if (reset || valid_reset) begin
+      out_valid <= 1'b0;
+    end else begin
       out_valid <= out_free ? any_stored || in_valid : 1'b1;
     end
   end

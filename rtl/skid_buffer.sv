@@ -5,6 +5,7 @@ module skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             ready_reset,
   input  logic             scan_en,
   input  logic             enable,
   input  logic             in_valid,
@@ -40,12 +41,19 @@ module skid_buffer #(
     if (reset) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
-      in_ready <= 1'b0;
     end else begin
       if (head_free) begin
         out_valid <= skid_valid | accept;
       end
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  // ready_reset can clear the ready ahead of the rest
+  always_ff @(posedge clk) begin
+    if (reset || ready_reset) begin
+      in_ready <= 1'b0;
+    end else begin
       in_ready <= enable & !skid_valid_next;
     end
   end

@@ -91,6 +91,13 @@ module tile_column #(
     west_present <= edge_west_present;
   end
 
+  // The port readies and response valids are cleared straight from the
+  // pin, a cycle ahead of the reset register, so that they are already low
+  // in the first cycle the logic behind them is in reset.
+  logic port_reset;
+
+  assign port_reset = !rst_n;
+
   // chains are stitched after placement
   logic unused_scan_in;
 
@@ -114,6 +121,7 @@ module tile_column #(
   reconstruction_port u_recon_port (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .scan_en         (scan_en),
     .enable          (enable),
     .east_present    (east_present),
@@ -153,6 +161,7 @@ module tile_column #(
   prediction_port u_pred_port (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .scan_en         (scan_en),
     .enable          (enable),
     .req_valid       (pred_req_valid),
@@ -203,6 +212,7 @@ module tile_column #(
   filter_port u_filter_port (
     .clk             (clk),
     .reset           (reset),
+    .port_reset      (port_reset),
     .scan_en         (scan_en),
     .enable          (enable),
     .west_present    (west_present),
@@ -514,6 +524,7 @@ module tile_column #(
   ) u_pred_read (
     .clk            (clk),
     .reset          (reset),
+    .port_reset     (port_reset),
     .scan_en        (scan_en),
     .issue          (pred_go),
     .issue_left     (pred_left),
@@ -537,6 +548,7 @@ module tile_column #(
   ) u_filter_read (
     .clk           (clk),
     .reset         (reset),
+    .port_reset    (port_reset),
     .scan_en       (scan_en),
     .issue         (filter_go),
     .issue_left    (filter_left),
