@@ -354,7 +354,7 @@ module line_store_tb;
   // ---------------------------------------------------------------------
 
   // Fields that the request does not use get random values
-  function automatic void scramble(int port, ref request_t r);
+  function automatic request_t scramble(int port, request_t r);
     bit [31:0] bits = noise.next();
     bit edge_used;
     if (port == RECON_PORT) begin
@@ -362,7 +362,7 @@ module line_store_tb;
         r.tile_edge = bits[0];
       if (!r.left || !r.tile_edge)
         r.last = bits[1];
-      return;
+      return r;
     end
     if (!r.release_op || r.read)
       r.release_ctu = bits[2];
@@ -377,6 +377,7 @@ module line_store_tb;
       if (!r.write)
         r.data = {11{noise.next()}};
     end
+    return r;
   endfunction
 
   function automatic void advance(port_agent a, int port);
@@ -384,7 +385,7 @@ module line_store_tb;
       return;
     if (!a.holding && a.queue.size() != 0) begin
       a.current = a.queue.pop_front();
-      scramble(port, a.current.request);
+      a.current.request = scramble(port, a.current.request);
       a.holding = 1;
       a.wait_cycles = a.current.gap;
     end
