@@ -5,7 +5,7 @@
 // entries are read in the alignment cycle, before either buffer can reuse
 // them.
 module filter_read #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic                   clk,
   input  logic                   reset,

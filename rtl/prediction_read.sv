@@ -5,7 +5,7 @@
 // after the read (the read holds the macros it would write) and its slot
 // takes a new write only a cycle later.
 module prediction_read #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic                   clk,
   input  logic                   reset,

@@ -5,7 +5,7 @@
 // wait in the reconstruction queue or the filter write buffer and retire
 // to the macros in cycles that reads leave free.
 module tile_column #(
-  parameter int QUEUE_DEPTH = 4
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -5,9 +5,12 @@
 // date by each set and release, so no entry looks up the full bit arrays.
 // Visible entries retire oldest first, one above-row and one left-column
 // entry a cycle, from candidates chosen a cycle ahead so that the macro
-// write data comes from a register select.
+// write data comes from a register select. A write that finds both bits
+// clear and no queued write to its group is made a candidate as it is
+// pushed. In the next cycle it goes ahead of every other entry and may
+// retire at once, so such writes stream through two entries at one a cycle.
 module write_queue #(
-  parameter int DEPTH = 4
+  parameter int DEPTH = 2
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -93,6 +96,7 @@ module write_queue #(
   // stop waiting
   logic [DEPTH-1:0] blocked;
   logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] fresh;
   logic [DEPTH-1:0] go;
 
   always_comb begin
@@ -102,7 +106,8 @@ module write_queue #(
   end
 
   assign eligible = valid & ~visible & ~pred_pending & ~filter_pending & ~blocked;
-  assign go = winner(eligible, younger);
+  assign fresh = (above_candidate | left_candidate) & ~visible;
+  assign go = (fresh != '0) ? fresh : winner(eligible, younger);
   assign set_valid = |go;
 
   always_comb begin
@@ -171,6 +176,11 @@ module write_queue #(
   assign fetch_match = |fetch_hit;
 
   // retire candidates
+  logic [DEPTH-1:0] push_same;
+  logic             push_clear;
+  logic [DEPTH-1:0] push_candidate;
+  logic [DEPTH-1:0] above_queued;
+  logic [DEPTH-1:0] left_queued;
   logic [DEPTH-1:0] above_pick;
   logic [DEPTH-1:0] left_pick;
   logic [DEPTH-1:0] above_next;
@@ -179,18 +189,31 @@ module write_queue #(
   logic [5:0]       left_pick_word;
   logic [DEPTH-1:0] retire;
 
-  assign above_pick = winner(valid & visible & ~entry_left & ~above_candidate, younger);
-  assign left_pick = winner(valid & visible & entry_left & ~left_candidate, younger);
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      push_same[i] = valid[i] && entry_left[i] == push_left && entry_index[i] == push_index;
+    end
+  end
+
+  // Queued entries that are or become visible come first, being older. A
+  // write pushed onto clear bits retires no earlier than it sets them, so a
+  // read can never find the group's bits set and the macro still old.
+  assign push_clear = push && !push_pred_pending && !push_filter_pending && push_same == '0;
+  assign push_candidate = push_clear ? slot : '0;
+  assign above_queued = winner(valid & (visible | go) & ~entry_left & ~above_candidate, younger);
+  assign left_queued = winner(valid & (visible | go) & entry_left & ~left_candidate, younger);
+  assign above_pick = (above_queued != '0) ? above_queued : (push_left ? '0 : push_candidate);
+  assign left_pick = (left_queued != '0) ? left_queued : (push_left ? push_candidate : '0);
   assign above_next = (above_valid && !above_go) ? above_candidate : above_pick;
   assign left_next = (left_valid && !left_go) ? left_candidate : left_pick;
   assign retire = (above_go ? above_candidate : '0) | (left_go ? left_candidate : '0);
 
   always_comb begin
-    above_pick_index = '0;
-    left_pick_word = '0;
+    above_pick_index = (above_queued == '0) ? push_index : '0;
+    left_pick_word = (left_queued == '0) ? push_index[5:0] : '0;
     for (int i = 0; i < DEPTH; i++) begin
-      above_pick_index = above_pick_index | ({9{above_pick[i]}} & entry_index[i]);
-      left_pick_word = left_pick_word | ({6{left_pick[i]}} & entry_index[i][5:0]);
+      above_pick_index = above_pick_index | ({9{above_queued[i]}} & entry_index[i]);
+      left_pick_word = left_pick_word | ({6{left_queued[i]}} & entry_index[i][5:0]);
     end
   end
 
@@ -285,6 +308,8 @@ module write_queue #(
   one_stops: assert property (@(posedge clk) disable iff (reset) (go & (go - 1'b1)) == '0);
   one_pred_match: assert property (@(posedge clk) disable iff (reset) (pred_match & (pred_match - 1'b1)) == '0);
   one_filter_match: assert property (@(posedge clk) disable iff (reset) (filter_match & (filter_match - 1'b1)) == '0);
-  retire_visible: assert property (@(posedge clk) disable iff (reset) (retire & ~(valid & visible)) == '0);
+  retire_visible: assert property (@(posedge clk) disable iff (reset) (retire & ~(valid & (visible | go))) == '0);
+  fresh_goes: assert property (@(posedge clk) disable iff (reset) (fresh & ~eligible) == '0);
+  one_fresh: assert property (@(posedge clk) disable iff (reset) (fresh & (fresh - 1'b1)) == '0);
 
 endmodule
