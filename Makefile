@@ -41,6 +41,7 @@ include tools/sim.mk
 # any step failed or left no status.
 
 CI_DIR := $(BUILD)/ci
+comma := ,
 CI_STEPS := bench-tile_column bench-line_store flow eqcheck early-tile_column early-line_store
 
 ci_step = { $(2) ; } > $(CI_DIR)/$(1).log 2>&1 && echo "pass $(1)" > $(CI_DIR)/$(1).status \
@@ -63,7 +64,7 @@ ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 
 # Lock, design description, testbench and mutants, from the sources alone
 ci-step-bench-tile_column ci-step-bench-line_store: ci-step-bench-%:
-	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(CI_DIR)/signoff_$*)
+	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff_$*)
 
 # tile_column through placement, the floorplan check and its own test
 ci-step-flow:
