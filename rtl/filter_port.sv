@@ -29,6 +29,7 @@ module filter_port (
 
   output logic         key_left,
   output logic [8:0]   key_index,
+  output logic [17:0]  key_block,
   input  logic [31:0]  pending_block,
   input  logic [31:0]  busy_block,
   output logic [8:0]   write_index,
@@ -65,8 +66,20 @@ module filter_port (
   logic       tile_edge;
   logic [8:0] group;
 
+  // pending block, decoded one-hot ahead of the head register
+  logic [17:0] request_block;
+
+  always_comb begin
+    request_block = '0;
+    if (req_left) begin
+      request_block[req_ctu_odd ? 16 : 17] = 1'b1;
+    end else begin
+      request_block[req_group[8:5]] = 1'b1;
+    end
+  end
+
   skid_buffer #(
-    .WIDTH (142),
+    .WIDTH (160),
     .GATED (1'b1)
   ) u_buffer (
     .clk         (clk),
@@ -76,11 +89,12 @@ module filter_port (
     .enable      (enable),
     .in_valid    (req_valid),
     .in_ready    (req_ready),
-    .in_data     ({req_read, req_write, req_release, req_release_ctu, req_count, req_left, req_ctu_odd,
-                 req_tile_edge, req_last, req_group, req_data}),
+    .in_data     ({request_block, req_read, req_write, req_release, req_release_ctu, req_count, req_left,
+                   req_ctu_odd, req_tile_edge, req_last, req_group, req_data}),
     .out_valid   (head_valid),
     .out_ready   (issue),
-    .out_data    ({read, write, release_group, release_ctu, count, left, ctu_odd, tile_edge, last, group, data})
+    .out_data    ({key_block, read, write, release_group, release_ctu, count, left, ctu_odd, tile_edge, last, group,
+                   data})
   );
 
   // left-column halves
@@ -129,5 +143,8 @@ module filter_port (
   assign edge_push = issue && edge_write;
   assign range_error = issue && ((left && group[8:5] != '0) || (ranged && overrun));
   assign empty_error = issue && !touch && !write;
+
+  block_of_key: assert property (@(posedge clk) disable iff (reset)
+    !head_valid || key_block == (left ? 18'(1) << (16 + key_index[5]) : 18'(1) << key_index[8:5]));
 
 endmodule

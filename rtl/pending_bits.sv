@@ -1,18 +1,17 @@
 // Pending bits of every group, one for each reader, and the fetch-busy
 // bits of the left column. Bits are kept in blocks of 32 groups: the 16
 // blocks of the above row and the two halves of the left column. A port
-// looks up its whole block so that a range release is checked and cleared
-// in one cycle. The write queue looks up the group of each write it takes.
+// looks up its whole block, named one-hot (above-row blocks 0 to 15, then
+// halves 0 and 1), so that a range release is checked and cleared in one
+// cycle. The write queue looks up the group of each write it takes.
 module pending_bits (
   input  logic                    clk,
   input  logic                    reset,
 
-  input  logic                    pred_left,
-  input  logic [3:0]              pred_block_index,
+  input  logic [17:0]             pred_select,
   output logic [31:0]             pred_block,
 
-  input  logic                    filter_left,
-  input  logic [3:0]              filter_block_index,
+  input  logic [17:0]             filter_select,
   output logic [31:0]             filter_block,
   output logic [31:0]             busy_block,
   input  logic [5:0]              write_word,
@@ -42,10 +41,21 @@ module pending_bits (
   logic [1:0][31:0]  filter_side;
   logic [1:0][31:0]  busy;
 
-  // block lookups, the half for the left column
-  assign pred_block = pred_left ? pred_side[pred_block_index[0]] : pred_above[pred_block_index];
-  assign filter_block = filter_left ? filter_side[filter_block_index[0]] : filter_above[filter_block_index];
-  assign busy_block = busy[filter_block_index[0]];
+  // block lookups
+  always_comb begin
+    pred_block = '0;
+    filter_block = '0;
+    for (int block = 0; block < 16; block++) begin
+      pred_block = pred_block | ({32{pred_select[block]}} & pred_above[block]);
+      filter_block = filter_block | ({32{filter_select[block]}} & filter_above[block]);
+    end
+    for (int half = 0; half < 2; half++) begin
+      pred_block = pred_block | ({32{pred_select[16 + half]}} & pred_side[half]);
+      filter_block = filter_block | ({32{filter_select[16 + half]}} & filter_side[half]);
+    end
+  end
+
+  assign busy_block = filter_select[17] ? busy[1] : busy[0];
   assign write_busy = busy[write_word[5]][write_word[4:0]];
 
   // queue lookup
@@ -78,14 +88,14 @@ module pending_bits (
     end
     for (int block = 0; block < 16; block++) begin
       set_above[block] = set_valid && !set_left && set_index[8:5] == 4'(block);
-      pred_clear_above[block] = pred_clear && !pred_left && pred_block_index == 4'(block);
-      filter_clear_above[block] = filter_clear && !filter_left && filter_block_index == 4'(block);
+      pred_clear_above[block] = pred_clear && pred_select[block];
+      filter_clear_above[block] = filter_clear && filter_select[block];
     end
     for (int half = 0; half < 2; half++) begin
       set_side[half] = set_valid && set_left && set_index[5] == 1'(half);
-      pred_clear_side[half] = pred_clear && pred_left && pred_block_index[0] == 1'(half);
-      filter_clear_side[half] = filter_clear && filter_left && filter_block_index[0] == 1'(half);
-      busy_set_side[half] = busy_set && filter_block_index[0] == 1'(half);
+      pred_clear_side[half] = pred_clear && pred_select[16 + half];
+      filter_clear_side[half] = filter_clear && filter_select[16 + half];
+      busy_set_side[half] = busy_set && filter_select[16 + half];
       busy_clear_side[half] = busy_clear && busy_clear_word[5] == 1'(half);
     end
   end

@@ -18,6 +18,7 @@ module prediction_port (
 
   output logic        key_left,
   output logic [8:0]  key_index,
+  output logic [17:0] key_block,
   input  logic [31:0] pending_block,
   input  logic        space,
   output logic        read_request,
@@ -38,8 +39,22 @@ module prediction_port (
   logic       ctu_odd;
   logic [8:0] group;
 
+  // The pending block is decoded ahead of the head register, one-hot: the 16
+  // above-row blocks, then left halves 0 and 1. This takes the fan-out of
+  // the block lookup off the issue path.
+  logic [17:0] request_block;
+
+  always_comb begin
+    request_block = '0;
+    if (req_left) begin
+      request_block[req_ctu_odd ? 16 : 17] = 1'b1;
+    end else begin
+      request_block[req_group[8:5]] = 1'b1;
+    end
+  end
+
   skid_buffer #(
-    .WIDTH (19),
+    .WIDTH (37),
     .GATED (1'b0)
   ) u_buffer (
     .clk         (clk),
@@ -49,10 +64,11 @@ module prediction_port (
     .enable      (enable),
     .in_valid    (req_valid),
     .in_ready    (req_ready),
-    .in_data     ({req_read, req_release, req_release_ctu, req_count, req_left, req_ctu_odd, req_group}),
+    .in_data     ({request_block, req_read, req_release, req_release_ctu, req_count, req_left, req_ctu_odd,
+                   req_group}),
     .out_valid   (head_valid),
     .out_ready   (issue),
-    .out_data    ({read, release_group, release_ctu, count, left, ctu_odd, group})
+    .out_data    ({key_block, read, release_group, release_ctu, count, left, ctu_odd, group})
   );
 
   // left-column half
@@ -84,5 +100,8 @@ module prediction_port (
   assign clear = issue && release_group;
   assign range_error = issue && ((left && group[8:5] != '0) || (ranged && overrun));
   assign empty_error = issue && !touch;
+
+  block_of_key: assert property (@(posedge clk) disable iff (reset)
+    !head_valid || key_block == (left ? 18'(1) << (16 + key_index[5]) : 18'(1) << key_index[8:5]));
 
 endmodule

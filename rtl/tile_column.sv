@@ -149,6 +149,7 @@ module tile_column #(
   // prediction port
   logic        pred_left;
   logic [8:0]  pred_index;
+  logic [17:0] pred_select;
   logic [31:0] pred_block;
   logic        pred_space;
   logic        pred_request;
@@ -175,6 +176,7 @@ module tile_column #(
     .req_group       (pred_req_group),
     .key_left        (pred_left),
     .key_index       (pred_index),
+    .key_block       (pred_select),
     .pending_block   (pred_block),
     .space           (pred_space),
     .read_request    (pred_request),
@@ -188,6 +190,7 @@ module tile_column #(
   // filter port
   logic         filter_left;
   logic [8:0]   filter_index;
+  logic [17:0]  filter_select;
   logic [31:0]  filter_block;
   logic [31:0]  busy_block;
   logic [8:0]   filter_write_index;
@@ -232,6 +235,7 @@ module tile_column #(
     .req_data        (filter_req_data),
     .key_left        (filter_left),
     .key_index       (filter_index),
+    .key_block       (filter_select),
     .pending_block   (filter_block),
     .busy_block      (busy_block),
     .write_index     (filter_write_index),
@@ -269,11 +273,9 @@ module tile_column #(
   pending_bits u_pending (
     .clk                (clk),
     .reset              (reset),
-    .pred_left          (pred_left),
-    .pred_block_index   (pred_index[8:5]),
+    .pred_select        (pred_select),
     .pred_block         (pred_block),
-    .filter_left        (filter_left),
-    .filter_block_index (filter_index[8:5]),
+    .filter_select      (filter_select),
     .filter_block       (filter_block),
     .busy_block         (busy_block),
     .write_word         (filter_write_index[5:0]),
