@@ -112,7 +112,8 @@ module edge_fetch (
     end
   end
 
-  // tags
+  // Tags. A group leaves the in-flight count when it lands, a cycle after
+  // its response, which keeps the response pin off the counter.
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_write <= '0;
@@ -125,7 +126,7 @@ module edge_fetch (
       if (edge_rsp_valid) begin
         tag_read <= tag_read + 2'd1;
       end
-      in_flight <= in_flight + 3'(issue) - 3'(edge_rsp_valid);
+      in_flight <= in_flight + 3'(issue) - 3'(write_valid);
     end
   end
 
