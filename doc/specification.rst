@@ -116,12 +116,17 @@ group a cycle like the above row.
 Write queue and pending bits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Reconstruction writes enter a queue of ``QUEUE_DEPTH`` entries. Filter writes
+Reconstruction writes enter a queue of two entries (``QUEUE_DEPTH``, the
+depth that comes nearest the size aim of 24,000 cells). Filter writes
 enter their own two-entry buffer, so that a reconstruction write that waits
 can never block the filter. Each group has a pending bit for each reader.
 A queue entry waits while either bit of its group is set, and when it stops
 waiting it sets both bits and becomes visible to reads. Visible entries
 retire to the macros oldest first, and writes to one group stay in order.
+A write that finds both bits clear when it is pushed is a retire candidate
+in that cycle, so it can leave in the next one. Without that a slot stays
+busy for four cycles, and two entries could not keep the port at one group a
+cycle.
 Reads are compared with the queue and the filter buffer and take the
 youngest visible write field by field, so a read never has to wait for a
 retirement.
