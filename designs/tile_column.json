@@ -43,6 +43,7 @@
     "files": [
       "rtl/synchronizer.sv",
       "rtl/reset_sync.sv",
+      "models/fakeram7_256x256.sv",
       "rtl/sram_256x256.sv",
       "rtl/edge_store.sv",
       "rtl/apb_registers.sv",
