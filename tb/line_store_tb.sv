@@ -517,8 +517,8 @@ module line_store_tb;
   task automatic sample_ports();
     longint now = cycle + 1;
     // A reset takes effect at most RESET_DELAY cycles after rst_n falls.
-    // Transfers at those edges may be lost, so none is judged or counted;
-    // from the next edge until rst_n rises nothing may be accepted or returned.
+    // Transfers at those edges may be lost, so none is judged or counted.
+    // From the next edge until rst_n rises nothing may be accepted or returned.
     bit reset_window = !rst_n && reset_edges < RESET_DELAY;
     bit in_reset = !rst_n && reset_edges >= RESET_DELAY;
 
@@ -1990,8 +1990,8 @@ module line_store_tb;
     settle();
     expect_same_cycle(t_read, t_other, "prediction and filter ask for one macro in one cycle");
 
-    // a read and a write of one group in one cycle with the reader's bit
-    // clear: the read waits for the write and returns it
+    // A read and a write of one group in one cycle with the reader's bit
+    // clear. The read waits for the write and returns it.
     issue(PRED_PORT, release_item(0, 0, 11));
     issue(FILTER_PORT, release_item(0, 0, 11));
     settle();
