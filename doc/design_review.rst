@@ -42,21 +42,21 @@ by ``make model``.
      - high
      - Every left-column request carries ``ctu_odd``. Writes use the CTU's
        half, reads the other.
-     - ``test=left_quadrants``
+     - ``test=quadrants``
    * - 4
      - With a lagging filter, a prediction left read returns the column of
        two CTUs back while the new one still waits.
      - high
      - A read waits until its own reader's pending bit is set (case 15
        replaced the plan's written bit by this rule).
-     - pipeline model; ``test=left_lag``
+     - pipeline model; ``test=filter_lag``
    * - 5
      - At the first row of a picture, tile or slice no read with release
        arrives, so the first bottom-row write waits forever.
      - high
      - Release-only requests for a group or a CTU, and the rule that each
        reader releases every group once per write of it.
-     - ``test=first_rows``
+     - ``test=pictures``
    * - 6
      - ``meta`` does not fit the 64-bit word of the left-column metadata
        macro, so a left-column access takes two cycles.
@@ -72,7 +72,7 @@ by ``make model``.
      - medium
      - ``tile_edge`` travels on each left-column request. No per-picture
        setting is kept in registers.
-     - ``test=crossing_switch``
+     - ``test=tile_edges``
    * - 8
      - Four mirrored macro pairs and the left-column stack need about 227 um,
        more than the first 226 um partition core.
@@ -85,7 +85,7 @@ by ``make model``.
      - medium
      - A write that has waited 8 cycles for a macro takes the next slot. The
        testbench reports the rate with every port busy.
-     - ``test=all_busy`` (progress bound)
+     - ``test=streaming`` (progress bound)
    * - 10
      - Clock insertion of 400 to 450 ps leaves little of the 490 ps output
        budget of the filter ports.
@@ -130,7 +130,7 @@ by ``make model``.
      - high
      - The written bit is removed. A left-column read waits for its own
        reader's pending bit, as in case 14.
-     - message model (deadlock); ``test=left_lag``
+     - message model (deadlock); ``test=filter_lag``
    * - 16
      - After reset all pending bits are clear, so a late first-row release
        clears the protection of new data, while skipping it hangs the next
@@ -139,20 +139,21 @@ by ``make model``.
      - Above-row bits reset to 1 and readers release every group of every
        first row. Left-column half 1 resets to 1 and half 0 to 0, and the
        first CTU after reset has ``ctu_odd`` 0.
-     - ``test=first_rows``; message model from reset
+     - ``test=pictures``; message model from reset
    * - 17
      - Filter reads across a tile edge come from the edge store at one group
        every two cycles, half the port rate.
      - high
      - An edge fetch copies the west tile's row into the left-column half
-       that the first CTU reads, as soon as both readers have released the
-       old contents. The filter then reads it at one group a cycle.
-     - ``test=crossing_switch``; ``FIGURE ctu_port_cycles``
+       that the first CTU reads, once the filter has released the old
+       contents and every earlier write of the group has reached the macros.
+       The filter then reads it at one group a cycle.
+     - ``test=tile_edges``; ``FIGURE ctu_port_cycles``
    * - 18
      - An edge fetch that waits for the pipe's release of the old left column deadlocks when the pipe releases it after its bottom-row writes, which wait for the same filter.
      - high
      - The fetch waits only for the filter's bit and for earlier writes of the group. A prediction read of that left column is unspecified, because the pipe never predicts across a tile edge.
-     - ``test=crossing_switch`` with the pipe releasing late
+     - ``test=tile_edges`` with the pipe releasing late
    * - 19
      - A partial last CTU row, or a change from 64x64 to 128x128 CTUs, leaves left-column groups whose bits disagree between the halves, so a fetch or the next CTU's read deadlocks or returns another CTU's samples.
      - high
@@ -167,7 +168,7 @@ by ``make model``.
      - An edge fetch could land before the filter's own buffered write, or a visible reconstruction write, of the same group, and the read would return the local data.
      - medium
      - The fetch is ordered after every earlier write of the group and counts as a write of all four fields.
-     - ``test=crossing_switch``
+     - ``test=ordering`` (edge fetches after a queued write and a filter write of the group)
    * - 22
      - The order table promised the older data whether or not the reader's bit was set, which contradicts the ownership rules.
      - medium
@@ -187,29 +188,30 @@ by ``make model``.
      - It was not said that the pipe writes the bottom row of a picture's last CTU row, and if it does not, the next picture's first-row releases consume the wrong writes.
      - low
      - Every CTU row writes its bottom row in every group of the tile's width.
-     - ``test=first_rows``
+     - ``test=pictures``
    * - 26
      - ``STATUS`` and the applied enable disagree after a reset of one domain, and the outcome of a command in flight during a reset was open.
      - low
      - The reset values and the outcomes are stated. Software applies again after a reset of either domain.
-     - ``test=reset_main``, ``test=reset_apb``
+     - ``test=main_reset``, ``test=apb``
    * - 27
      - An error and the clear of the errors in one cycle, and unaligned APB addresses, had no stated outcome.
      - low
      - The error wins, and every address that no register decodes gives ``apb_pslverr``.
-     - ``test=reset_apb``, ``test=ordering``
+     - ``test=apb``, ``test=ordering``
    * - 28
      - ``tile_edge`` on a filter request with both a write and a release could mean both a write to the east and an edge fetch.
      - low
      - An edge fetch needs ``read`` and ``write`` clear. With ``write`` set the release is a plain one.
-     - ``test=crossing_switch``
+     - ``test=tile_edges``
    * - 29
      - A column disabled while one of its reads waits for a write cannot complete that read, although accepted requests were said to complete.
      - low
      - Stated: such a read waits until the column is enabled again.
-     - ``test=reset_apb``
+     - ``test=apb`` checks that a disabled column holds its readies low. No
+       run disables a column while one of its reads waits.
    * - 30
      - The edge store's four rows of skew hold in one direction only.
      - low
      - Stated: the west column may lead by up to four CTU rows, and the east column waits at the tile edge.
-     - ``test=crossing_switch``
+     - ``test=tile_edges``
