@@ -79,7 +79,8 @@
       "+test=main_reset",
       "+test=apb",
       "+test=short_rows",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=backpressure +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
