@@ -164,7 +164,7 @@ module edge_fetch (
     end
   end
 
-  room_for_push: assert property (@(posedge clk) disable iff (reset) !(push && !room));
-  expected_response: assert property (@(posedge clk) disable iff (reset) !(edge_rsp_valid && in_flight == '0));
+  room_for_push: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !room));
+  expected_response: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(edge_rsp_valid && in_flight == '0));
 
 endmodule

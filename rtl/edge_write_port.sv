@@ -47,6 +47,6 @@ module edge_write_port (
     .out_data    ({edge_wr_filter, edge_wr_last, edge_wr_group, edge_wr_data})
   );
 
-  one_writer: assert property (@(posedge clk) disable iff (reset) !(recon_push && filter_push));
+  one_writer: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(recon_push && filter_push));
 
 endmodule

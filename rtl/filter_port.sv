@@ -144,7 +144,7 @@ module filter_port (
   assign range_error = issue && ((left && group[8:5] != '0) || (ranged && overrun));
   assign empty_error = issue && !touch && !write;
 
-  block_of_key: assert property (@(posedge clk) disable iff (reset)
+  block_of_key: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !head_valid || key_block == (left ? 18'(1) << (16 + key_index[5]) : 18'(1) << key_index[8:5]));
 
 endmodule

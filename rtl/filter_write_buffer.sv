@@ -98,7 +98,7 @@ module filter_write_buffer (
   assign fetch_match = |fetch_hit;
   assign read_data = ({120{read_select[0]}} & data[0]) | ({120{read_select[1]}} & data[1]);
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !room));
-  retire_valid: assert property (@(posedge clk) disable iff (reset) !(head_go && !head_valid));
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !room));
+  retire_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(head_go && !head_valid));
 
 endmodule

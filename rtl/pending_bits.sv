@@ -154,11 +154,11 @@ module pending_bits (
     end
   end
 
-  set_meets_clear: assert property (@(posedge clk) disable iff (reset)
+  set_meets_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(set_valid && (set_left ? pred_side[set_index[5]][set_index[4:0]] || filter_side[set_index[5]][set_index[4:0]]
                              : pred_above[set_index[8:5]][set_index[4:0]]
                                || filter_above[set_index[8:5]][set_index[4:0]])));
-  busy_set_once: assert property (@(posedge clk) disable iff (reset)
+  busy_set_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(busy_set && (busy_block & busy_set_mask) != '0));
 
 endmodule

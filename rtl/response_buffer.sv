@@ -138,7 +138,7 @@ module response_buffer #(
 
   end
 
-  credit_taken: assert property (@(posedge clk) disable iff (reset) !(reserve && !space));
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(to_spare && stored == CREDIT_BITS'(SPARE)));
+  credit_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(reserve && !space));
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(to_spare && stored == CREDIT_BITS'(SPARE)));
 
 endmodule

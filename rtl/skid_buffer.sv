@@ -103,6 +103,6 @@ module skid_buffer #(
 
   end
 
-  no_overrun: assert property (@(posedge clk) disable iff (reset) !(skid_load && skid_valid));
+  no_overrun: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(skid_load && skid_valid));
 
 endmodule

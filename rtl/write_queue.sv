@@ -304,12 +304,12 @@ module write_queue #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset) !(push && !room));
-  one_stops: assert property (@(posedge clk) disable iff (reset) (go & (go - 1'b1)) == '0);
-  one_pred_match: assert property (@(posedge clk) disable iff (reset) (pred_match & (pred_match - 1'b1)) == '0);
-  one_filter_match: assert property (@(posedge clk) disable iff (reset) (filter_match & (filter_match - 1'b1)) == '0);
-  retire_visible: assert property (@(posedge clk) disable iff (reset) (retire & ~(valid & (visible | go))) == '0);
-  fresh_goes: assert property (@(posedge clk) disable iff (reset) (fresh & ~eligible) == '0);
-  one_fresh: assert property (@(posedge clk) disable iff (reset) (fresh & (fresh - 1'b1)) == '0);
+  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !room));
+  one_stops: assert property (@(posedge clk) disable iff (reset !== 1'b0) (go & (go - 1'b1)) == '0);
+  one_pred_match: assert property (@(posedge clk) disable iff (reset !== 1'b0) (pred_match & (pred_match - 1'b1)) == '0);
+  one_filter_match: assert property (@(posedge clk) disable iff (reset !== 1'b0) (filter_match & (filter_match - 1'b1)) == '0);
+  retire_visible: assert property (@(posedge clk) disable iff (reset !== 1'b0) (retire & ~(valid & (visible | go))) == '0);
+  fresh_goes: assert property (@(posedge clk) disable iff (reset !== 1'b0) (fresh & ~eligible) == '0);
+  one_fresh: assert property (@(posedge clk) disable iff (reset !== 1'b0) (fresh & (fresh - 1'b1)) == '0);
 
 endmodule
