@@ -42,7 +42,7 @@ include tools/sim.mk
 
 CI_DIR := $(BUILD)/ci
 comma := ,
-CI_STEPS := bench-tile_column bench-line_store flow eqcheck early-tile_column early-line_store
+CI_STEPS := bench-tile_column bench-line_store bench-poppy flow eqcheck early-tile_column early-line_store
 
 ci_step = { $(2) ; } > $(CI_DIR)/$(1).log 2>&1 && echo "pass $(1)" > $(CI_DIR)/$(1).status \
 	|| { echo "FAIL $(1): see $(CI_DIR)/$(1).log" > $(CI_DIR)/$(1).status; tail -n 30 $(CI_DIR)/$(1).log; }
@@ -65,6 +65,10 @@ ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 # Lock, design description, testbench and mutants, from the sources alone
 ci-step-bench-tile_column ci-step-bench-line_store: ci-step-bench-%:
 	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff_$*)
+
+# The testbench runs in the four-state simulator
+ci-step-bench-poppy:
+	@$(call ci_step,bench-poppy,$(MAKE) --no-print-directory -k bench-poppy)
 
 # tile_column through placement, the floorplan check and its own test
 ci-step-flow:
