@@ -25,7 +25,9 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 
 # Above-row banks: four mirrored pairs, pins facing a shared channel.
-# Pairs stand back to back, so only the channels hold logic.
+# Pairs stand back to back, so only the channels hold logic. They abut
+# exactly, because a gap of under one site would leave their M4 obstructions
+# closer than the M4 spacing.
 set banks [macros_of $block fakeram_256x128]
 set bank_width [[[lindex $banks 0] getMaster] getWidth]
 set bank_y [expr {[$core yMin] + [micron $south_band]}]
@@ -37,7 +39,7 @@ foreach {west east} $banks {
   set x [expr {($x + $site_width / 2) / $site_width * $site_width}]
   $east setOrient R0
   $east setLocation $x $bank_y
-  set x [expr {($x + $bank_width + $site_width - 1) / $site_width * $site_width}]
+  set x [expr {$x + $bank_width}]
 }
 
 # Left column: a stack at the east edge, pins facing west across the wider channel
