@@ -107,3 +107,4 @@ flow-check-test: $(FLOW_TECH) flow/check_test.tcl flow/checks.tcl
 # the tests of both checks on bad inputs
 .PHONY: ci-flow
 ci-flow: floorplan-check-test flow-check-test tile_column-check
+include flow/route.mk

@@ -32,3 +32,13 @@ set scan_chains {clk {0 31}}
 set scan_chain_limit 500
 set async_inputs {}
 set pin_spans {}
+
+# Clock tree and hold
+set clock_skew_limit 25
+set clock_sink_slew 50
+set hold_margin 8
+
+# Routing
+set signal_route_layers {M2 M6}
+set clock_route_layers {M4 M6}
+set route_adjustments {M2-M6 0.25}

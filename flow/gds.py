@@ -1,0 +1,96 @@
+"""Merge a routed DEF with the cell layouts into one GDS."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tech", required=True, help="KLayout .lyt of the platform")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
+    parser.add_argument("--gds", nargs="+", required=True, help="cell layouts")
+    parser.add_argument("--empty", default="", help="regular expression of cells that may have no layout")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def read_design(arguments, dbu):
+    technology = db.Technology()
+    technology.load(arguments.tech)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = arguments.lef
+    config.read_lef_with_def = False
+    config.macro_resolution_mode = 2
+    config.dbu = dbu
+    layout = db.Layout()
+    layout.read(arguments.def_file, options)
+    return layout
+
+
+def read_cells(gds_files):
+    cells = db.Layout()
+    for name in gds_files:
+        cells.read(name)
+    return cells
+
+
+# SRAMs have no layout and stay empty, as black boxes
+def merge_cells(layout, cells, empty):
+    missing = []
+    for cell in layout.each_cell():
+        if not cell.is_ghost_cell():
+            continue
+        source = cells.cell(cell.name)
+        if source is None:
+            if not empty or not re.fullmatch(empty, cell.name):
+                missing.append(cell.name)
+            continue
+        cell.clear()
+        cell.copy_tree(source)
+    return missing
+
+
+# The DEF's pins land on datatype 251 alone, and the DRC deck reads metal on
+# datatype 0 only, so the design's own pin shapes are copied there.
+def copy_pins(layout, top):
+    copied = 0
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.datatype != 251:
+            continue
+        metal = layout.layer(info.layer, 0)
+        shapes = top.shapes(index)
+        copied += shapes.size()
+        top.shapes(metal).insert(shapes)
+    return copied
+
+
+def main():
+    arguments = parse_arguments()
+
+    # The design takes the cells' finer grid, so that no cell shape moves
+    cells = read_cells(arguments.gds)
+    layout = read_design(arguments, cells.dbu)
+    top = layout.cell(arguments.top)
+    if top is None:
+        sys.exit(f"gds: the DEF has no cell {arguments.top}")
+
+    missing = merge_cells(layout, cells, arguments.empty)
+    if missing:
+        sys.exit(f"gds: {len(missing)} cells have no layout, such as {missing[0]}")
+    copied = copy_pins(layout, top)
+
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    layout.write(arguments.out, options)
+    print(f"gds: {layout.cells()} cells, {copied} pin shapes copied to the metal, wrote {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
