@@ -11,6 +11,7 @@ module line_store_tb;
   localparam int APB_TIMEOUT = 400;
   localparam int RESET_DELAY = 4;
   localparam int FORWARD_DISTANCE = 2;
+  localparam int CTU_PORT_CYCLES = 32;
 
   localparam bit [11:0] ID_ADDRESS = 12'h000;
   localparam bit [11:0] CONTROL_ADDRESS = 12'h004;
@@ -312,6 +313,14 @@ module line_store_tb;
       $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
+  function automatic string port_name(int port);
+    case (port)
+      RECON_PORT: return "reconstruction";
+      PRED_PORT: return "prediction";
+      default: return "filter";
+    endcase
+  endfunction
+
   function automatic int new_tag();
     return next_tag++;
   endfunction
@@ -574,8 +583,7 @@ module line_store_tb;
           a.stall++;
           if (progress_check[col] && a.stall == PROGRESS_BOUND + 1)
             fail($sformatf("column %0d %s port: no transfer for %0d cycles while all ports stream",
-                           col, p == RECON_PORT ? "reconstruction" : p == PRED_PORT ? "prediction" : "filter",
-                           PROGRESS_BOUND));
+                           col, port_name(p), PROGRESS_BOUND));
         end
       end
 
@@ -2238,6 +2246,9 @@ module line_store_tb;
       end else if (b.transfers == 32 && b.isolated) begin
         int span = int'(b.last - b.first + 1);
         measured++;
+        if (span > CTU_PORT_CYCLES)
+          fail($sformatf("column %0d %s port took %0d cycles for a CTU of 32 groups, at most %0d allowed",
+                         b.column, port_name(b.port), span, CTU_PORT_CYCLES));
         if (span > port_cycles)
           port_cycles = span;
         if (span > port_max[b.port])
