@@ -264,6 +264,7 @@ module line_store_tb;
   line_store_model model = new();
   bench_random     stimulus;
   bench_random     noise;
+  bench_random     bus_noise;
   port_agent       agents[COLUMNS][3];
   int              errors = 0;
 
@@ -727,7 +728,7 @@ module line_store_tb;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
-    apb_pwdata = wdata;
+    apb_pwdata = write ? wdata : bus_noise.next();
     @(negedge pclk);
     apb_penable = 1;
     forever begin
@@ -746,9 +747,23 @@ module line_store_tb;
     rdata = apb_prdata;
     slverr = apb_pslverr;
     @(negedge pclk);
+    apb_idle();
+  endtask
+
+  // Between transfers the address, direction and data are left at random,
+  // mostly on the two writable registers
+  function automatic void apb_idle();
+    bit [31:0] bits = bus_noise.next();
     apb_psel = 0;
     apb_penable = 0;
-  endtask
+    apb_pwrite = bits[0];
+    case (bits[3:1])
+      0, 1, 2: apb_paddr = CONTROL_ADDRESS;
+      3, 4: apb_paddr = COMMAND_ADDRESS;
+      default: apb_paddr = {bits[13:4], 2'b00};
+    endcase
+    apb_pwdata = bus_noise.next();
+  endfunction
 
   task automatic apb_write(bit [11:0] address, bit [31:0] data, bit error_expected = 0);
     bit [31:0] unused;
@@ -791,10 +806,12 @@ module line_store_tb;
       if (control[c])
         column_off[c] = 0;
     apb_write(CONTROL_ADDRESS, control);
+    apb_expect(CONTROL_ADDRESS, control, "CONTROL", 32'h0000_010F);
     apb_command(0);
     for (int c = 0; c < COLUMNS; c++)
       column_off[c] = !control[c];
     apb_expect(STATUS_ADDRESS, {24'h0, control[3:0], 4'h0}, "STATUS", 32'h0000_00F3);
+    apb_expect(CONTROL_ADDRESS, control, "CONTROL after the apply", 32'h0000_010F);
     if (control[8])
       model.clear_errors();
   endtask
@@ -1905,9 +1922,13 @@ module line_store_tb;
     apb_expect(ERRORS_ADDRESS, 32'h0000_0080, "ERRORS after a clear among errors");
     apply_control(32'h0000_010F);
 
-    // a disabled column holds its readies low
-    apply_control(32'h0000_000D);
-    wait_cycles(300);
+    // every column disabled in turn, then all at once
+    for (int c = 0; c < COLUMNS; c++) begin
+      apply_control(32'h0000_000F & ~(32'(1) << c));
+      wait_cycles(120);
+    end
+    apply_control(32'h0000_0000);
+    wait_cycles(120);
     apply_control(32'h0000_000F);
     snapshot_check();
     wait_columns();
@@ -2300,6 +2321,8 @@ module line_store_tb;
     void'($value$plusargs("seed=%d", seed));
     stimulus = new(seed);
     noise = new(seed * 7919 + 13);
+    bus_noise = new(seed * 104729 + 29);
+    apb_idle();
     reset_all();
     case (test_name)
       "workload": test_workload();
