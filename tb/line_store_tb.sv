@@ -287,6 +287,7 @@ module line_store_tb;
   bit            rsp_hold = 0;
   int            gap_percent = 0;
   bit            simple_reads = 0;
+  bit            repeat_fetch = 0;
 
   // checks and figures
   bit              progress_check[COLUMNS];
@@ -1259,19 +1260,33 @@ module line_store_tb;
       // tile row whose west edge is filtered
       if (u.x == 0 && u.edge_east) begin
         int tag = new_burst(col, FILTER_PORT, u.left_groups, 1);
+        int again = repeat_fetch ? stimulus.below(LEFT_GROUPS - 2) : -1;
         bit [31:0] unused = 0;
         item_t reads[$];
+        item_t item;
         if (stimulus.chance(50)) begin
-          item_t item = release_item(1, odd, 0, LEFT_GROUPS);
+          // a fetch of one group ahead of the fetch of the whole range
+          if (again >= 0) begin
+            item = release_item(1, odd, again);
+            item.request.tile_edge = 1;
+            left.push_back(item);
+          end
+          item = release_item(1, odd, 0, LEFT_GROUPS);
           item.request.tile_edge = 1;
           item.request.last = 1;
           left.push_back(item);
         end else begin
+          // the group fetched again reads the same row, which only the last fetch frees
           for (int g = 0; g < LEFT_GROUPS; g++) begin
-            item_t item = release_item(1, odd, g);
+            item = release_item(1, odd, g);
             item.request.tile_edge = 1;
             item.request.last = g == LEFT_GROUPS - 1;
             left.push_back(item);
+            if (again >= 0 && g == again + 1) begin
+              item = release_item(1, odd, again);
+              item.request.tile_edge = 1;
+              left.push_back(item);
+            end
           end
         end
         add_reads(reads, FILTER_PORT, 1, odd, 0, u.left_groups, 1, 0, 0, unused);
@@ -1606,6 +1621,7 @@ module line_store_tb;
     picture_t p;
     rsp_ready_percent = 85;
     gap_percent = 15;
+    repeat_fetch = 1;
     p = make_picture(3, 4);
     p.filter_edge = '{1, 1, 1, 0};
     pictures.push_back(p);
@@ -1663,6 +1679,7 @@ module line_store_tb;
     rsp_ready_percent = 95;
     gap_percent = 5;
     simple_reads = 1;
+    repeat_fetch = 1;
     p = make_picture(2, 5);
     p.width = '{2, 1, 2, 1};
     p.filter_edge = '{1, 1, 1, 1};
@@ -1743,6 +1760,7 @@ module line_store_tb;
     picture_t p;
     rsp_ready_percent = 90;
     gap_percent = 10;
+    repeat_fetch = 1;
     p = make_picture(2, 3);
     p.last_row_groups = 24;
     p.filter_edge = '{1, 1, 1, 0};
