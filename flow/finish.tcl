@@ -67,3 +67,20 @@ write_spef $build/final.spef
 read_spef $build/final.spef
 report_stage final [expr {[clock seconds] - $start}]
 report_modes final
+
+# The cells and area above include the fillers
+set fill_count 0
+set fill_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fillers} {
+    incr fill_count
+    set fill_area [expr {$fill_area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+set stream [open $build/reports/final.txt a]
+foreach {name value} [list fill_cells $fill_count fill_area_um2 [format %.0f [expr {$fill_area / double([$block getDbUnitsPerMicron]) ** 2}]]] {
+  puts "final: $name $value"
+  puts $stream "$name $value"
+}
+close $stream

@@ -50,9 +50,19 @@ proc port_registers {} {
 }
 
 # Spread of the register clock arrivals at each corner, and the worst port
-# register against the mean
+# register and SRAM clock pin against the mean
 proc clock_spread {} {
   set ports [port_registers]
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} {
+          lappend macro_pins $pin
+        }
+      }
+    }
+  }
   set figures {}
   dict for {scene pins} [::clock_arrival::sinks clk] {
     if {[string match shift_* $scene]} {
@@ -66,6 +76,14 @@ proc clock_spread {} {
         set port_gap [expr {max($port_gap, abs($time - $mean))}]
       }
     }
+    set macro_gap 0.0
+    foreach pin $macro_pins {
+      with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+      if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        set macro_gap [expr {max($macro_gap, abs(($early + $late) / 2 - $mean))}]
+      }
+    }
+    dict set figures macro_clock_gap_${scene}_ps [format %.1f $macro_gap]
     dict set figures clock_mean_${scene}_ps [format %.1f $mean]
     dict set figures clock_spread_${scene}_ps [format %.1f [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
     dict set figures port_register_gap_${scene}_ps [format %.1f $port_gap]
