@@ -12,8 +12,7 @@ if {$step eq "view"} {
   set view $::env(VIEW)
   source $::env(TECH_TCL)
   set_thread_count $::env(THREADS)
-  set views $build/final_views
-  file mkdir $views
+  file mkdir $build/abstract
   foreach lib [set ::libs_$view] {
     read_liberty $lib
   }
@@ -23,7 +22,7 @@ if {$step eq "view"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   read_spef $build/final.spef
-  write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
+  write_timing_model -library_name ${level}_$view -cell_name $level $build/abstract/${level}_$view.lib
   exit
 }
 
@@ -60,7 +59,7 @@ if {$violations > 0 || $opens > 0} {
 write_db $build/6_final.odb
 write_def $build/final.def
 write_verilog $build/final.v
-write_abstract_lef -bloat_occupied_layers $build/final_views/$level.lef
+write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
 
 extract_parasitics -ext_model_file $::rcx_rules
 write_spef $build/final.spef

@@ -9,7 +9,8 @@ FLOW_NETLIST.line_store ?= $(BUILD)/synth/line_store/synth.v
 flow_common := flow/load.tcl flow/checks.tcl flow/report.tcl $(FLOW_TECH)
 flow_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_TCL=$(FLOW_TECH) THREADS=$(THREADS) SDC=$(FLOW_SDC.$(1))
 
-# The top reads the placed partition through its abstract
+# The top reads the finished partition through its abstract, which the
+# partition's final stage writes
 abstract := $(BUILD)/tile_column/abstract
 abstract_views := $(abstract)/tile_column.lef $(abstract)/tile_column_ss.lib $(abstract)/tile_column_tt.lib $(abstract)/tile_column_ff.lib
 flow_env.line_store := BLOCK_LEFS=$(abstract)/tile_column.lef BLOCK_LIBS_SS=$(abstract)/tile_column_ss.lib BLOCK_LIBS_FF=$(abstract)/tile_column_ff.lib
@@ -56,15 +57,6 @@ endef
 
 $(eval $(call flow_level,tile_column,,1400))
 $(eval $(call flow_level,line_store,$(abstract_views),1800))
-
-# Abstract of the placed partition: the LEF, then each corner's timing view in a session of its own
-$(abstract)/tile_column.lef: $(BUILD)/tile_column/3_place.odb flow/abstract.tcl
-	mkdir -p $(abstract)
-	$(call flow_env,tile_column) VIEW=lef $(PNR) -exit flow/abstract.tcl 2>&1 | tee $(abstract)/lef.log
-
-$(abstract)/tile_column_%.lib: $(BUILD)/tile_column/3_place.odb flow/abstract.tcl $(FLOW_SDC.tile_column)
-	mkdir -p $(abstract)
-	$(call flow_env,tile_column) VIEW=$* $(PNR) -exit flow/abstract.tcl 2>&1 | tee $(abstract)/$*.log
 
 .PHONY: tile_column-abstract floorplan place
 tile_column-abstract: $(abstract_views)

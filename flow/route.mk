@@ -1,5 +1,5 @@
 # Layout after placement: clock tree, routing, fill and the final files, the
-# GDS, and the finished partition's views for the top
+# GDS, and the abstract of a finished partition for the level above
 
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -30,24 +30,23 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.inputs
 $(BUILD)/$(1)/6_final.inputs: $(BUILD)/$(1)/5_2_route.odb $(flow_common) $(flow_after_place) flow/finish.tcl flow/$(1)/settings.tcl flow-inputs
 	$$(call content_stamp,$$(filter-out flow-inputs,$$^))
 
-$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/final_views/$(1).lef &: $(BUILD)/$(1)/6_final.inputs
-	mkdir -p $(BUILD)/$(1)/final_views
+$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/abstract/$(1).lef &: $(BUILD)/$(1)/6_final.inputs
+	mkdir -p $(BUILD)/$(1)/abstract
 	$$(call flow_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/5_2_route.odb FINISH_STEP=final $$(PNR) -exit flow/finish.tcl 2>&1 | tee $(BUILD)/$(1)/6_final.log
 
-$(BUILD)/$(1)/final_views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final.spef flow/finish.tcl $$(FLOW_SDC.$(1))
-	$$(call flow_env,$(1)) FINISH_STEP=view VIEW=$$* $$(PNR) -exit flow/finish.tcl 2>&1 | tee $(BUILD)/$(1)/final_views/$$*.log
+$(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/final.spef flow/finish.tcl $$(FLOW_SDC.$(1))
+	$$(call flow_env,$(1)) FINISH_STEP=view VIEW=$$* $$(PNR) -exit flow/finish.tcl 2>&1 | tee $(BUILD)/$(1)/abstract/$$*.log
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/gds.py
 	$(GDS_PYTHON) flow/gds.py --def $$< --tech $(GDS_TECH) --lef $(TECH_LEFS) $(MACRO_LEFS) $$(BLOCK_LEFS.$(1)) \
 		--gds $(CELL_GDS) $$(BLOCK_GDS.$(1)) --empty '$(GDS_EMPTY)' --top $(1) --out $$@
 
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-views
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
 $(1)-cts: $(BUILD)/$(1)/4_cts.odb
 $(1)-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
 $(1)-final: $(BUILD)/$(1)/final.def
 $(1)-gds: $(BUILD)/$(1)/final.gds
-$(1)-views: $(BUILD)/$(1)/final_views/$(1).lef $(BUILD)/$(1)/final_views/$(1)_ss.lib $(BUILD)/$(1)/final_views/$(1)_tt.lib $(BUILD)/$(1)/final_views/$(1)_ff.lib
 
 endef
 
