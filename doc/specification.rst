@@ -366,3 +366,91 @@ top-level testbench checks every port of all four partitions against a
 reference model of the interface, and its workload run measures the port
 rate. Sign-off runs the testbench on RTL and netlists, with coverage and
 mutants.
+
+Model checking
+--------------
+
+Two Murphi models, checked with rumur, hold the ordering rules of the Line
+store interface against wrong data, stolen tokens and deadlock. The message
+model runs two tile columns and the edge store between them from reset.
+Column 0 is two CTUs wide with a tile edge on its east, column 1 is one CTU
+wide, and in each the pipe and the filter issue the requests that the
+interface asks of them, from first-row releases to edge fetches. Every read
+and every release names the write it expects, so a release without a read
+is checked as well. The pipeline model runs one partition cycle by cycle: the
+request registers, the pending-bit check and macro arbitration, the
+reconstruction queue at the RTL's depth, the filter write buffer, the
+filter's response credits and the edge fetch. Its reference follows from the
+port traffic alone, as each reader is owed the write after the last one it
+released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - check
+   * - message
+     - 2 CTU rows, 2 left-column groups, queue of 2, 1 edge-store row
+     - 2,702,765
+     - 93 s
+   * - pipeline
+     - one row two CTUs wide, 4 groups, queue of 2, filter buffer of 2
+     - 79,641
+     - 34 s
+
+The times are those of one ``make model`` run with two threads. With the
+rules as specified both models pass. Every read returns the write it is
+owed, every release takes the token of that write, and no state is stuck
+short of the end. The filter falls one and two CTUs behind the pipe (cases 1
+and 2 of the Design review), and the store holds it there, as the pipe never
+works on a CTU more than two ahead of the filter's. A prediction read of the
+left half that a late filter still owns is reached and waits for its own bit
+(case 4).
+In the pipeline model a reader's bit is set exactly when its owed write has
+stopped waiting, no owed write is overwritten in the macros, and a write that
+has waited 8 cycles gives way to nothing but a landing edge fetch.
+
+Breaking one rule at a time shows what each rule is for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - broken rule
+     - model
+     - outcome
+   * - a write stops waiting while the filter still owns its group
+     - message
+     - the filter's first-row release of an above group takes the token of
+       the pipe's new bottom row
+   * - the same, with only the prediction bit clear
+     - pipeline
+     - a filter read of that group returns the new row instead of the old
+   * - filter writes share the reconstruction queue (review case 1)
+     - message
+     - a deadlock, in which the pipe's bottom-row writes of CTUs 2 and 3 fill
+       the queue waiting for the filter's read-ahead releases, and the
+       filter's left-column write of CTU 1 can never enter
+   * - a read goes while its bit is clear (review case 4)
+     - message
+     - the pipe's left-column read of CTU 1, presented before CTU 0's right
+       column is written, returns the reset contents
+   * - an edge fetch lands before a visible write of its group retires
+     - pipeline
+     - the filter's read after the fetch returns local data, seen at a
+       queue depth of 4 but not of 2
+
+Two broken rules are not caught. A fetch that waits for the pipe's release
+of the old left column (review case 18) does not deadlock at the message
+model's size, because the pipe's late release never waits behind a full
+queue there. Forwarding the oldest instead of the youngest visible write is
+not seen, because two visible writes of one group never meet in the pipeline
+model's traffic.
+
+The message model leaves out the picture boundary, an edge store more than
+one row deep and left columns of more than two groups. The pipeline
+model leaves out extra reads on the prediction port and its backpressure,
+and checks neither the port rates nor the four-cycle latency, which the
+testbench measures. Neither model covers errors, the column enable or
+resets.
