@@ -32,7 +32,7 @@ include tools/tools.mk
 include tech/tech.mk
 include flow/flow.mk
 include tools/sim.mk
--include model/model.mk
+include model/model.mk
 
 # Continuous integration
 #
