@@ -369,6 +369,19 @@ package line_store_model_pkg;
       end
     endfunction
 
+    // Reconstruction writes accepted and not yet visible. A write becomes
+    // visible once both readers have released the write before it.
+    function int waiting_writes(int col);
+      int total = 0;
+      foreach (column[col].groups[k]) begin
+        group_state s = column[col].groups[k];
+        int released = s.pred_epoch < s.filter_epoch ? s.pred_epoch : s.filter_epoch;
+        if (s.history.size() > released + 1)
+          total += s.history.size() - released - 1;
+      end
+      return total;
+    endfunction
+
     // Looks up an edge-store reference; the row must be complete by now
     function string resolve_edge(source_t s, bit filter_part, output source_t resolved);
       edge_row row;

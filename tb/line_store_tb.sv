@@ -308,6 +308,8 @@ module line_store_tb;
   bit              error_stream = 0;
   int              recon_stall_max[COLUMNS];
   int              recon_stall_run[COLUMNS];
+  int              waiting_at[int];
+  int              recon_stall_at[int];
 
   function automatic void fail(string text);
     errors++;
@@ -493,6 +495,10 @@ module line_store_tb;
       a.progress = item.mark;
     if (item.tag >= 0) begin
       tag_cycle[item.tag] = now;
+      if (waiting_at.exists(item.tag)) begin
+        waiting_at[item.tag] = model.waiting_writes(col);
+        recon_stall_at[item.tag] = agents[col][RECON_PORT].stall;
+      end
       if (bursts.exists(item.tag)) begin
         burst_stat b = bursts[item.tag];
         if (b.first < 0) begin
@@ -1631,6 +1637,225 @@ module line_store_tb;
     start_decode(pictures, lag);
     wait_columns();
     expect_reads_ahead(0);
+    if (lag == 2) begin
+      lag_write_buffer();
+      lag_left_reads();
+    end
+  endtask
+
+  // A main reset between the parts of a run, with every port idle
+  task automatic restart();
+    for (int col = 0; col < COLUMNS; col++)
+      wait_idle(col);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 0;
+    reset_active = 1;
+    model.reset();
+    for (int col = 0; col < COLUMNS; col++)
+      for (int p = 0; p < 3; p++) begin
+        port_agent a = agents[col][p];
+        a.flush();
+        a.progress = -1;
+      end
+    repeat (16) @(posedge clk);
+    #(period_ns / 4);
+    rst_n = 1;
+    reset_active = 0;
+    last_activity = cycle;
+    repeat (8) @(posedge clk);
+  endtask
+
+  // Filter two CTUs behind in a tile two CTUs wide. The pipe's bottom-row
+  // writes of CTUs 2 and 3 wait for the filter's read-ahead releases, and
+  // the filter's left-column writes of CTU 1 must pass them.
+  task automatic lag_write_buffer();
+    port_agent recon = agents[0][RECON_PORT];
+    int tags[$];
+    int target;
+    int fewest = -1;
+    int stalled = 0;
+    restart();
+    column_running[0] = 1;
+
+    // row 0: CTU 0 and CTU 1, filter in step
+    issue_to(0, PRED_PORT, release_item(1, 0, 0, LEFT_GROUPS));
+    issue_to(0, PRED_PORT, release_item(0, 0, 0, 16));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, PRED_PORT, read_item(1, 1, g, 1));
+    issue_to(0, PRED_PORT, release_item(0, 1, 16, 16));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, RECON_PORT, recon_item(1, 0, g));
+    for (int g = 0; g < 16; g++)
+      issue_to(0, RECON_PORT, recon_item(0, 0, g));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, RECON_PORT, recon_item(1, 1, g));
+    for (int g = 16; g < 32; g++)
+      issue_to(0, RECON_PORT, recon_item(0, 1, g));
+    issue_to(0, FILTER_PORT, release_item(1, 0, 0, LEFT_GROUPS));
+    issue_to(0, FILTER_PORT, release_item(0, 0, 0, 16));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, FILTER_PORT, read_item(1, 1, g, 1));
+    issue_to(0, FILTER_PORT, release_item(0, 1, 16, 16));
+    for (int g = 0; g < 16; g++)
+      issue_to(0, FILTER_PORT, filter_write_item(0, 0, g));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, FILTER_PORT, filter_write_item(1, 0, g));
+    settle();
+
+    // row 1: the pipe runs CTUs 2 and 3, and both readers hold group 15
+    // for CTU 3 as its above-left group
+    target = recon.accepted + LEFT_GROUPS + 15;
+    issue_to(0, PRED_PORT, release_item(1, 0, 0, LEFT_GROUPS));
+    for (int g = 0; g < 16; g++)
+      issue_to(0, PRED_PORT, read_item(0, 0, g, g < 15));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, PRED_PORT, read_item(1, 1, g, 1));
+    for (int g = 15; g < 32; g++)
+      issue_to(0, PRED_PORT, read_item(0, 1, g, 1));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, RECON_PORT, recon_item(1, 0, g));
+    for (int g = 0; g < 16; g++)
+      issue_to(0, RECON_PORT, recon_item(0, 0, g));
+    for (int g = 16; g < 32; g++)
+      issue_to(0, RECON_PORT, recon_item(0, 1, g));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, RECON_PORT, recon_item(1, 1, g));
+    issue_to(0, FILTER_PORT, release_item(1, 0, 0, LEFT_GROUPS));
+    for (int g = 0; g < 16; g++)
+      issue_to(0, FILTER_PORT, read_item(0, 0, g, g < 15));
+
+    // the filter's writes of CTU 1 come once the pipe's writes are stuck
+    while (recon.accepted < target)
+      @(posedge clk);
+    while (recon.busy() && cycle - recon.last_transfer < 8)
+      @(posedge clk);
+    for (int g = 16; g < 32; g++) begin
+      int tag = new_tag();
+      waiting_at[tag] = -1;
+      tags.push_back(tag);
+      issue_to(0, FILTER_PORT, filter_write_item(0, 1, g), tag);
+    end
+    for (int g = 0; g < LEFT_GROUPS; g++) begin
+      int tag = new_tag();
+      waiting_at[tag] = -1;
+      tags.push_back(tag);
+      issue_to(0, FILTER_PORT, filter_write_item(1, 1, g), tag);
+    end
+
+    // the filter's read-ahead of CTU 3, then its writes of CTUs 2 and 3
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, FILTER_PORT, read_item(1, 1, g, 1));
+    for (int g = 15; g < 32; g++)
+      issue_to(0, FILTER_PORT, read_item(0, 1, g, 1));
+    for (int g = 0; g < 16; g++)
+      issue_to(0, FILTER_PORT, filter_write_item(0, 0, g));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, FILTER_PORT, filter_write_item(1, 0, g));
+    for (int g = 16; g < 32; g++)
+      issue_to(0, FILTER_PORT, filter_write_item(0, 1, g));
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, FILTER_PORT, filter_write_item(1, 1, g));
+    settle();
+
+    foreach (tags[i]) begin
+      int w = waiting_at[tags[i]];
+      if (fewest < 0 || w < fewest)
+        fewest = w;
+      if (recon_stall_at[tags[i]] > 0)
+        stalled++;
+    end
+    if (fewest < 1)
+      fail("filter lag case 1: a filter write of CTU 1 was accepted with no reconstruction write waiting");
+    else
+      $display("NOTE filter lag case 1: %0d filter writes of CTU 1 accepted with at least %0d bottom-row writes of CTUs 2 and 3 waiting, %0d of them while the reconstruction port stalled",
+               tags.size(), fewest, stalled);
+    column_running[0] = 0;
+  endtask
+
+  // Filter two CTUs behind along a row of five CTUs. The pipe presents the
+  // left-column reads of each CTU before the CTU to its left writes its right
+  // column, and the filter releases that half only once those writes wait.
+  task automatic lag_left_reads();
+    port_agent pred = agents[0][PRED_PORT];
+    int width = 5;
+    int reads[int];
+    int writes[int];
+    int waited = 0;
+    int longest = 0;
+    restart();
+    column_running[0] = 1;
+    for (int x = 0; x < width; x++)
+      issue_to(0, FILTER_PORT, release_item(0, x % 2, x * 16, 16));
+
+    for (int c = 0; c <= width; c++) begin
+      int k = c - 2;
+      if (c < width) begin
+        bit odd = c % 2;
+        if (c == 0) begin
+          issue_to(0, PRED_PORT, release_item(1, 0, 0, LEFT_GROUPS));
+        end else begin
+          for (int g = 0; g < LEFT_GROUPS; g++) begin
+            reads[c * 32 + g] = new_tag();
+            issue_to(0, PRED_PORT, read_item(1, odd, g, 1), reads[c * 32 + g]);
+          end
+        end
+        issue_to(0, PRED_PORT, release_item(0, odd, c * 16, 16));
+      end
+      if (c == 0)
+        continue;
+
+      // CTU c - 1 writes its right column once CTU c presents its reads
+      if (c < width) begin
+        int first = reads[c * 32];
+        while (!tag_cycle.exists(first) && !(pred.presenting && pred.current.tag == first))
+          @(posedge clk);
+        wait_cycles(4);
+      end
+      for (int g = 0; g < LEFT_GROUPS; g++) begin
+        writes[(c - 1) * 32 + g] = new_tag();
+        issue_to(0, RECON_PORT, recon_item(1, (c - 1) % 2, g), writes[(c - 1) * 32 + g]);
+      end
+      for (int g = 0; g < 16; g++)
+        issue_to(0, RECON_PORT, recon_item(0, (c - 1) % 2, (c - 1) * 16 + g));
+
+      // the filter reads CTU k's left column only now, and writes CTU k - 1
+      if (k < 0)
+        continue;
+      while (!tag_cycle.exists(writes[(c - 1) * 32]))
+        @(posedge clk);
+      if (k == 0)
+        issue_to(0, FILTER_PORT, release_item(1, 0, 0, LEFT_GROUPS));
+      else
+        for (int g = 0; g < LEFT_GROUPS; g++)
+          issue_to(0, FILTER_PORT, read_item(1, k % 2, g, 1));
+      if (k > 0)
+        for (int g = 0; g < LEFT_GROUPS; g++)
+          issue_to(0, FILTER_PORT, filter_write_item(1, (k - 1) % 2, g));
+    end
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(0, FILTER_PORT, read_item(1, (width - 1) % 2, g, 1));
+    settle();
+
+    for (int c = 1; c < width; c++)
+      for (int g = 0; g < LEFT_GROUPS; g++) begin
+        int r = reads[c * 32 + g];
+        int w = writes[(c - 1) * 32 + g];
+        if (!tag_cycle.exists(r) || !tag_response.exists(r) || !tag_cycle.exists(w)) begin
+          fail($sformatf("filter lag case 2: left-column read of group %0d of CTU %0d or its write never completed",
+                         g, c));
+        end else if (tag_response[r] <= tag_cycle[w]) begin
+          fail($sformatf("filter lag case 2: left-column read of group %0d of CTU %0d returned in cycle %0d, before CTU %0d's write in cycle %0d",
+                         g, c, tag_response[r], c - 1, tag_cycle[w]));
+        end else begin
+          waited++;
+          if (tag_response[r] - tag_cycle[r] > longest)
+            longest = int'(tag_response[r] - tag_cycle[r]);
+        end
+      end
+    $display("NOTE filter lag case 2: %0d left-column reads presented before the write of their group waited for it, longest %0d cycles",
+             waited, longest);
+    column_running[0] = 0;
   endtask
 
   task automatic test_quadrants();
