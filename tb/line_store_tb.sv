@@ -2389,6 +2389,39 @@ module line_store_tb;
     issue(FILTER_PORT, read_item(1, 0, 6, 0));
     settle();
 
+    // The filter's first-row release of group 200 is held back until after
+    // the pipe's new bottom-row write, which must wait for it. The filter's
+    // read before the release returns the old row.
+    issue(PRED_PORT, release_item(0, 0, 200));
+    issue(FILTER_PORT, release_item(0, 0, 200));
+    settle();
+    issue(RECON_PORT, recon_item(0, 0, 200));
+    settle();
+    issue(PRED_PORT, release_item(0, 0, 200));
+    settle();
+    t_write = new_tag();
+    issue(RECON_PORT, recon_item(0, 0, 200), t_write);
+    settle();
+    t_read = new_tag();
+    t_other = new_tag();
+    issue(PRED_PORT, read_item(0, 0, 200, 0), t_read);
+    issue(FILTER_PORT, read_item(0, 0, 200, 0), t_other);
+    wait_cycles(30);
+    if (tag_response.exists(t_read))
+      fail("ordering case 3: the new bottom row became visible before the filter's first-row release");
+    if (!tag_response.exists(t_other))
+      fail("ordering case 3: the filter's read before its release did not return");
+    t_second = new_tag();
+    issue(FILTER_PORT, release_item(0, 0, 200), t_second);
+    settle();
+    if (!tag_response.exists(t_read) || !tag_cycle.exists(t_second) || tag_response[t_read] <= tag_cycle[t_second])
+      fail("ordering case 3: the prediction read of the new bottom row did not follow the filter's release");
+    else
+      $display("NOTE cycle %0d: ordering case 3, bottom-row write of cycle %0d waited for the filter's late first-row release",
+               tag_cycle[t_second], tag_cycle[t_write]);
+    issue(FILTER_PORT, read_item(0, 0, 200, 0));
+    settle();
+
     edge_fetch_order();
 
     // protocol errors, still executed
