@@ -26,6 +26,90 @@ if {$step eq "view"} {
   exit
 }
 
+# Parts of supply wires and vias outside the die, by layer, in database units
+proc outside_supply_shapes {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] left bottom right top
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set parts {}
+        if {[$box isVia]} {
+          set via [$box getBlockVia]
+          if {$via eq "NULL"} {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] x y
+          foreach cut [$via getBoxes] {
+            lappend parts [[$cut getTechLayer] getName] \
+              [list [expr {[$cut xMin] + $x}] [expr {[$cut yMin] + $y}] [expr {[$cut xMax] + $x}] [expr {[$cut yMax] + $y}]]
+          }
+        } else {
+          lappend parts [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach {layer rect} $parts {
+          lassign $rect x1 y1 x2 y2
+          if {$y1 < $bottom} {
+            dict lappend shapes $layer [list $x1 $y1 $x2 [expr {min($y2, $bottom)}]]
+          }
+          if {$y2 > $top} {
+            dict lappend shapes $layer [list $x1 [expr {max($y1, $top)}] $x2 $y2]
+          }
+          if {$x1 < $left} {
+            dict lappend shapes $layer [list $x1 $y1 [expr {min($x2, $left)}] $y2]
+          }
+          if {$x2 > $right} {
+            dict lappend shapes $layer [list [expr {max($x1, $right)}] $y1 $x2 $y2]
+          }
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# The grid's vias on the rails along the die's edge reach up to 23 nm past it,
+# and the abstract blankets each layer over the bounding box of everything,
+# which then covers the pins on that edge. We cut the blankets back to the die
+# and give the supply shapes outside it obstructions of their own.
+proc trim_abstract {file} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set microns [expr {double([$block getDbUnitsPerMicron])}]
+  set box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / $microns}}]
+  lassign $box left bottom right top
+
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set trimmed {}
+  set in_obstructions 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obstructions 1
+    } elseif {$in_obstructions && [regexp {^\s*END\s*$} $line]} {
+      dict for {layer rects} [outside_supply_shapes] {
+        lappend trimmed "    LAYER $layer ;"
+        foreach rect $rects {
+          lappend trimmed "     RECT [join [lmap value $rect {format %.3f [expr {$value / $microns}]}]] ;"
+        }
+      }
+      set in_obstructions 0
+    } elseif {$in_obstructions && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]} {
+      set line "$head[format {%g %g %g %g} [expr {max($x1, $left)}] [expr {max($y1, $bottom)}] [expr {min($x2, $right)}] [expr {min($y2, $top)}]]$tail"
+    }
+    lappend trimmed $line
+  }
+  set stream [open $file w]
+  puts -nonewline $stream [join $trimmed \n]
+  close $stream
+}
+
 source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_dir modes.tcl]
 source [file join $flow_dir report.tcl]
@@ -60,6 +144,7 @@ write_db $build/6_final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_abstract_lef -bloat_occupied_layers $build/abstract/$level.lef
+trim_abstract $build/abstract/$level.lef
 
 extract_parasitics -ext_model_file $::rcx_rules
 write_spef $build/final.spef
