@@ -37,4 +37,18 @@ foreach inst [$block getInsts] {
     exclude_io_pin_region -region right:[$block dbuToMicrons [$box yMin]]-[$block dbuToMicrons [$box yMax]]
   }
 }
+
+# North and south pins keep a margin from the M5 straps. The top sees the
+# partition through a blanket obstruction, and a pin right beside a strap's
+# end reads there as too close to it.
+set strap_margin [expr {round($pin_strap_margin * [$block getDbUnitsPerMicron])}]
+foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      set span "[$block dbuToMicrons [expr {[$box xMin] - $strap_margin}]]-[$block dbuToMicrons [expr {[$box xMax] + $strap_margin}]]"
+      exclude_io_pin_region -region top:$span
+      exclude_io_pin_region -region bottom:$span
+    }
+  }
+}
 place_pins -hor_layers {M4 M6} -ver_layers M5

@@ -16,13 +16,14 @@ set macro_orientations {R0 MY}
 
 # Pins
 set pin_sides {
-  north {recon_* pred_* clk rst_n cfg_* status_* scan_*}
-  south {filter_*}
+  north {recon_* pred_* clk rst_n cfg_* scan_*}
+  south {filter_* status_*}
   east  {edge_wr_* edge_east_present}
   west  {edge_rd_* edge_rsp_* edge_west_present}
 }
 set pin_layers {north M5 south M5 east {M4 M6} west {M4 M6}}
 set centered_pins {clk}
+set pin_strap_margin 0.15
 
 # Supply pins for the top
 set supply_pin_layer M6
