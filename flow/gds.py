@@ -33,26 +33,18 @@ def read_design(arguments, dbu):
     return layout
 
 
-def read_cells(gds_files):
-    cells = db.Layout()
+# Each placeholder cell of the DEF takes the layout of that name, and a cell
+# that a block's GDS brings again is taken from the first file. SRAMs have no
+# layout and stay empty, as black boxes.
+def merge_cells(layout, gds_files, empty):
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for name in gds_files:
-        cells.read(name)
-    return cells
-
-
-# SRAMs have no layout and stay empty, as black boxes
-def merge_cells(layout, cells, empty):
+        layout.read(name, options)
     missing = []
     for cell in layout.each_cell():
-        if not cell.is_ghost_cell():
-            continue
-        source = cells.cell(cell.name)
-        if source is None:
-            if not empty or not re.fullmatch(empty, cell.name):
-                missing.append(cell.name)
-            continue
-        cell.clear()
-        cell.copy_tree(source)
+        if cell.is_ghost_cell() and not (empty and re.fullmatch(empty, cell.name)):
+            missing.append(cell.name)
     return missing
 
 
@@ -75,21 +67,26 @@ def main():
     arguments = parse_arguments()
 
     # The design takes the cells' finer grid, so that no cell shape moves
-    cells = read_cells(arguments.gds)
-    layout = read_design(arguments, cells.dbu)
+    grid = db.Layout()
+    grid.read(arguments.gds[0])
+    layout = read_design(arguments, grid.dbu)
     top = layout.cell(arguments.top)
     if top is None:
         sys.exit(f"gds: the DEF has no cell {arguments.top}")
 
-    missing = merge_cells(layout, cells, arguments.empty)
+    missing = merge_cells(layout, arguments.gds, arguments.empty)
     if missing:
         sys.exit(f"gds: {len(missing)} cells have no layout, such as {missing[0]}")
+
+    # Library cells that the design does not place go
+    used = set(top.called_cells()) | {top.cell_index()}
+    layout.delete_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used])
     copied = copy_pins(layout, top)
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     layout.write(arguments.out, options)
-    print(f"gds: {layout.cells()} cells, {copied} pin shapes copied to the metal, wrote {arguments.out}")
+    print(f"gds: {len(used)} cells, {copied} pin shapes copied to the metal, wrote {arguments.out}")
 
 
 if __name__ == "__main__":

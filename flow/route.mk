@@ -51,3 +51,10 @@ $(1)-gds: $(BUILD)/$(1)/final.gds
 endef
 
 $(eval $(call route_level,tile_column))
+
+# The top merges the partition's own GDS under its abstract
+BLOCK_LEFS.line_store := $(abstract)/tile_column.lef
+BLOCK_GDS.line_store := $(BUILD)/tile_column/final.gds
+$(BUILD)/line_store/final.gds: $(BLOCK_LEFS.line_store) $(BLOCK_GDS.line_store)
+
+$(eval $(call route_level,line_store))

@@ -41,3 +41,13 @@ set feed_pitch 40
 set scan_chains {clk {128 142} pclk {143 143}}
 set scan_chain_limit 500
 set async_inputs {rst_n presetn}
+
+# Clock tree and hold
+set clock_skew_limit 25
+set clock_sink_slew 50
+set hold_margin 8
+
+# Routing. Over the partitions only M7 is free for signals.
+set signal_route_layers {M2 M7}
+set clock_route_layers {M4 M7}
+set route_adjustments {M2-M7 0.25}
