@@ -75,3 +75,14 @@ Before the clock tree, clocks are ideal and hold is not repaired. Figures of
      - not routed
      - 3,104 own (80.3% of the top's rows)
      - line_store placement
+   * - route-1
+     - c8ff1ce
+     - ``tile_column``
+     - routed, fill, GDS, whole sign-off
+     - +35.4
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,413 (59.4%)
+     - tile_column to GDS and its first whole sign-off
