@@ -86,3 +86,25 @@ Before the clock tree, clocks are ideal and hold is not repaired. Figures of
      - 0
      - 6,413 (59.4%)
      - tile_column to GDS and its first whole sign-off
+   * - route-3
+     - 74fdfd2
+     - ``tile_column``
+     - routed, status pins on the south edge
+     - +29.7
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - not read
+     - line_store to GDS
+   * - ls-5
+     - 22970d8
+     - ``line_store``
+     - routed, fill, GDS
+     - +0.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - not read
+     - line_store to GDS
