@@ -43,6 +43,16 @@ if {$step eq "global"} {
 read_guides $build/5_1_grt.guide
 set markers $build/reports/route_drc.rpt
 detailed_route -output_drc $markers -verbose 1
+
+# Repair on extracted wires. Each round routes its changes and is undone if it
+# loses.
+unset_dont_use $::hold_cells
+repair_routed_timing -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $::rcx_rules] -route_args [list -output_drc $markers]
+set_dont_use $::dont_use
+global_connect
+check_supplies {VDD VSS}
+detailed_route -check_only -output_drc $markers
 set stream [open $markers]
 puts "route: [regexp -all -line {^violation type:} [read $stream]] violations left"
 close $stream
