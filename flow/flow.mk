@@ -47,11 +47,15 @@ $(BUILD)/$(1)/floorplan_check.txt: $(BUILD)/$(1)/placed.def scripts/check_floorp
 doc/images/$(1)_placed.png: $(BUILD)/$(1)/placed.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$< TECH_TCL=$(FLOW_TECH) IMAGE=$$@ WIDTH=$(3) $$(flow_env.$(1)) openroad -exit -no_init flow/image.tcl
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-check $(1)-image
+doc/images/$(1)_routed.png: $(BUILD)/$(1)/final.def flow/image.tcl
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) DEF=$$< ROUTED=1 TECH_TCL=$(FLOW_TECH) IMAGE=$$@ WIDTH=$(3) $$(flow_env.$(1)) openroad -exit -no_init flow/image.tcl
+
+.PHONY: $(1)-floorplan $(1)-place $(1)-check $(1)-image $(1)-routed-image
 $(1)-floorplan: $(BUILD)/$(1)/1_floorplan.odb
 $(1)-place: $(BUILD)/$(1)/placed.def
 $(1)-check: $(BUILD)/$(1)/floorplan_check.txt
 $(1)-image: doc/images/$(1)_placed.png
+$(1)-routed-image: doc/images/$(1)_routed.png
 
 endef
 

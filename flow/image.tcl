@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF, for the documents
+# Picture of a placed or routed level, from its DEF, for the documents
 
 source $::env(TECH_TCL)
 foreach lef [concat $::tech_lefs $::macro_lefs] {
@@ -11,9 +11,10 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF)
 
-# Cells, macros and pins, without the nets
+# Cells, macros and pins, with the signal wires only once routed
+set routed [expr {[info exists ::env(ROUTED)] && $::env(ROUTED)}]
 save_image -width $::env(WIDTH) \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal $routed] \
   -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
