@@ -98,7 +98,7 @@ Before the clock tree, clocks are ideal and hold is not repaired. Figures of
      - not read
      - line_store to GDS
    * - ls-5
-     - 22970d8
+     - eb7eee1
      - ``line_store``
      - routed, fill, GDS
      - +0.2
