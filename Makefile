@@ -26,7 +26,7 @@ endef
 all: handoff
 
 help:
-	@echo "make tech | synth | place | route | signoff | handoff | model | bench | ci"
+	@echo "make tech | synth | place | gds | signoff | handoff | model | bench | ci"
 
 include tools/tools.mk
 include tech/tech.mk
@@ -87,3 +87,37 @@ ci-step-early-tile_column: ci-step-flow
 
 ci-step-early-line_store: ci-step-flow
 	@$(call ci_step,early-line_store,$(MAKE) --no-print-directory synth-line_store && signoff run signoff/line_store.toml --early $(BUILD)/synth/line_store/synth.v --out $(CI_DIR)/early_line_store)
+
+# Sign-off of every level, from the sources to GDS. Both levels are judged
+# even when the first fails, and the target fails if either does.
+
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: gds signoff
+gds: tile_column-gds line_store-gds
+
+signoff: gds
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level || status=1; \
+	done; \
+	exit $$status
+
+# Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist,
+# parasitics and constraints
+
+HANDOFF_DIR := $(BUILD)/handoff
+CORNERS := ss tt ff
+
+define handoff_level
+$(HANDOFF_DIR)/$(1): $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/abstract/$(1).lef \
+		$(foreach corner,$(CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib) \
+		constraints/$(1).sdc constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+	rm -rf $$@
+	mkdir -p $$@
+	cp $$^ $$@/
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
+
+.PHONY: handoff
+handoff: $(addprefix $(HANDOFF_DIR)/,$(LEVELS))
