@@ -83,8 +83,10 @@ def main():
     layout.delete_cells([cell.cell_index() for cell in layout.each_cell() if cell.cell_index() not in used])
     copied = copy_pins(layout, top)
 
+    # No time stamps, so that the same layout gives the same file
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    options.gds2_write_timestamps = False
     layout.write(arguments.out, options)
     print(f"gds: {len(used)} cells, {copied} pin shapes copied to the metal, wrote {arguments.out}")
 
