@@ -108,3 +108,14 @@ Before the clock tree, clocks are ideal and hold is not repaired. Figures of
      - 0
      - not read
      - line_store to GDS
+   * - route-3, second sign-off
+     - eb7eee1
+     - ``tile_column``
+     - routed, whole sign-off, all checks but the record row
+     - +39.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,317 (59.1%)
+     - tile_column: second whole sign-off
