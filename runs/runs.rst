@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Timing is setup at SS and hold at
 FF in ``func``, with 5% derate and 28 ps uncertainty on the 943 ps clock.
 Before the clock tree, clocks are ideal and hold is not repaired. Figures of
-``line_store`` rest on the abstract of the placed partition.
+``line_store`` rest on the abstract of the placed partition. The main figures
+of the last recorded sign-off run are in ``runs/signoff.csv``, which the
+sign-off command writes with ``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -112,6 +114,17 @@ Before the clock tree, clocks are ideal and hold is not repaired. Figures of
      - eb7eee1
      - ``tile_column``
      - routed, whole sign-off, all checks but the record row
+     - +39.4
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 6,317 (59.1%)
+     - tile_column: second whole sign-off
+   * - route-3, recorded sign-off
+     - 7046d05
+     - ``tile_column``
+     - SIGNOFF PASS
      - +39.4
      - 0
      - +5.5

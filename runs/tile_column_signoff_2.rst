@@ -66,3 +66,11 @@ Lines from the report::
 The worst setup path runs from the ``filter_rsp_ready`` input into the
 enable of a response-buffer clock gate, so the port budget of 495 ps and the
 gate's early clock set the partition's margin.
+
+Third run, with the record
+--------------------------
+
+The same layout and sources were run whole once more with ``--record`` at 8
+cores (44 minutes). It gave the same figures and ``SIGNOFF PASS
+tile_column: 27 passed``. That run wrote ``runs/signoff.csv``, which the
+sign-off command generates and later runs compare against.

@@ -22,17 +22,19 @@ Timing is setup at SS and hold at FF, with 5% derate and 28 ps uncertainty.
 
 | item | target | measured | run |
 |---|---|---|---|
-| cells per partition | about 24,000 (bar 48,000) | 28,884 synthesized at queue depth 2, 43,249 placed with the clock tree, hold and port buffers | queue depth (9aba725), route-1 |
+| cells per partition | about 24,000 (bar 48,000) | 28,884 synthesized at queue depth 2, 41,409 placed with the clock tree, hold and port buffers | queue depth (9aba725), recorded sign-off |
 | top's own cells | about 14,000 (bar 28,000) | 11,162 synthesized | queue depth |
 | SRAM macros | 50 | 50 (11 per partition, 6 in the top) | synthesis |
 | write queue depth | 2 to 6, nearest 24,000 cells | 2 | queue depth |
-| partition utilization | 53% | 59.4% | route-1 |
+| partition utilization | 53% | 59.1% | recorded sign-off (7046d05) |
 | one CTU's 32 groups on an uncontended port | 32 cycles | 32 | testbench workload run |
-| `tile_column` setup at SS, `func` | WNS >= 0 at sign-off | +35.4 ps routed and extracted | route-1, sign-off of the routed partition |
-| `tile_column` hold at FF | >= 0 | +7.5 ps | same |
-| `tile_column` clock skew, port registers | 30 ps | 25.9 ps, port registers 16.0 ps | same |
-| `tile_column` DRC, LVS | clean | 0 router violations, DRC and LVS pass | same |
-| `tile_column` static IR drop | 1.5% | 0.50% | same |
+| `tile_column` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | recorded sign-off (7046d05) |
+| `tile_column` setup at SS, `func` | WNS >= 0 at sign-off | +39.4 ps routed and extracted | same |
+| `tile_column` hold at FF, both modes | >= 0 | +5.5 ps | same |
+| `tile_column` port registers from the mean clock arrival | 30 ps (sign-off bar 47.2 ps) | 17.0 ps (skew 28.4 ps) | same |
+| `tile_column` DRC, LVS | clean | 0 markers, LVS passes | same |
+| `tile_column` static IR drop | 1.5% | 0.41% | same |
+| `tile_column` coverage | 90% of lines and branches | 100% and 100% | same |
 | `tile_column` SLVT share | 35% | 2.1% placed | place-2 at depth 2 |
 | `line_store` setup at SS, placed | WNS >= -47 ps | +94.2 ps (abstract of the depth-4 partition) | line_store place-2 |
 | `line_store` routed, setup at SS and hold at FF | >= 0 | +0.2 ps and +8.3 ps, 0 router markers, flow figures before sign-off | ls-5 (eb7eee1) |
@@ -40,7 +42,9 @@ Timing is setup at SS and hold at FF, with 5% derate and 28 ps uncertainty.
 
 ## Status
 
-The design is not signed off: no level has given SIGNOFF PASS yet.
+The partition `tile_column` is signed off: its whole sign-off run gave
+SIGNOFF PASS on commit 7046d05 (`runs/tile_column_signoff_2.rst`). The top
+`line_store` is not signed off yet, so the design as a whole is not.
 
 Closed:
 
@@ -59,17 +63,12 @@ Closed:
   and mutants on both levels, the testbench in the four-state simulator, the
   `tile_column` flow through placement with its stage checks, the floorplan
   check and its test on bad layouts, the equivalence proof of the placed
-  netlist against the RTL, and the early sign-off of both levels.
+  netlist against the RTL, and the early sign-off of both levels,
+* `tile_column` routed to GDS with its LEF and per-corner Liberty, and
+  signed off.
 
 Open:
 
-* `tile_column` has been routed to GDS and run through the whole sign-off
-  once (commit c8ff1ce). Timing in both modes at every corner, DRC, LVS,
-  IR drop, the grid, placement, routing and the electrical checks passed.
-  The testbench checks failed there on a testbench that was being changed,
-  and the register comparison with the RTL failed on the read registers
-  behind the bank clock gates, which are now listed for the random runs.
-  That run also had no record row. It has to be run again.
 * `line_store` has been routed to GDS with no router marker and +0.2 ps of
   setup at SS by the flow's own timing (commit eb7eee1). It has not been
   through the whole sign-off.
@@ -77,12 +76,13 @@ Open:
   has about 4,900 cells more than the size aim of 24,000 even at the
   smallest queue depth. The die width is fixed, so the core stays at
   236 x 152 um (see `runs/tile_column_placement.rst`).
-* Coverage, the scan shift simulation, the four-state reset check, flat
-  timing across the hierarchy and the correlation figures are not done yet,
-  and RTL freeze is not declared.
+* The scan shift simulation through every chain, the four-state check that
+  no control output is unknown after reset, flat timing across the
+  hierarchy, the RC and slack correlation figures and coverage in CI are not
+  done yet, and RTL freeze is not declared.
 
-Figures in the table come from commit 32b53d5 unless the run says
-otherwise.
+Each figure in the table names its run; the records in `runs/` give the
+commit of each.
 
 ## Building
 
