@@ -66,3 +66,20 @@ that change (route-3) routed with no marker, +29.7 ps of setup at SS and
 
 Not run yet on this layout: the whole sign-off of ``line_store``, flat timing
 across the hierarchy, and the IR drop of the two levels together.
+
+Sign-off of the layout and timing
+---------------------------------
+
+The ls-5 layout went through the sign-off command's timing and layout groups
+(``signoff run signoff/line_store.toml --only timing,layout``), with the
+partition's abstract and its per-corner views. Placement, macros, the grid,
+routing, power, IR drop (0.58% against 1.5%), corners, parasitics, clocks,
+the electrical checks and the constraint checks passed. Setup failed on two
+endpoints::
+
+    slack  setup/func/SS -0.005039 ns (at least 0), filter1_req_valid to u_column1/filter_req_valid; 2 of 14502 endpoints miss, by 0.008319 ns in all
+
+Hold at FF was +10.4 ps. The two misses are the pipe and filter inputs into
+the partitions described above, where hold cells meet the early and late
+derates of the top's deeper tree. DRC, LVS and the function checks were not
+part of that run.

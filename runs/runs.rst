@@ -132,3 +132,14 @@ sign-off command writes with ``--record``.
      - 0
      - 6,317 (59.1%)
      - tile_column: second whole sign-off
+   * - ls-5, timing and layout sign-off
+     - eb7eee1
+     - ``line_store``
+     - routed, sign-off timing and layout groups
+     - -5.0
+     - -8.3
+     - +10.4
+     - 0
+     - not run
+     - not read
+     - line_store to GDS
