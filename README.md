@@ -37,7 +37,8 @@ Timing is setup at SS and hold at FF, with 5% derate and 28 ps uncertainty.
 | `tile_column` coverage | 90% of lines and branches | 100% and 100% | same |
 | `tile_column` SLVT share | 35% | 2.1% placed | place-2 at depth 2 |
 | `line_store` setup at SS, placed | WNS >= -47 ps | +94.2 ps (abstract of the depth-4 partition) | line_store place-2 |
-| `line_store` routed, setup at SS and hold at FF | >= 0 | +0.2 ps and +8.3 ps, 0 router markers, flow figures before sign-off | ls-5 (eb7eee1) |
+| `line_store` routed, setup at SS and hold at FF | >= 0 | -5.0 ps on 2 of 14,502 endpoints (TNS -8.3 ps) and +10.4 ps in the sign-off's timing group; 0 router markers | ls-5 (eb7eee1) |
+| `line_store` static IR drop | 1.5% | 0.58% | same |
 | testbench mutants | 26 of 30, 14 of 20 in control | `tile_column` 30 and 18, `line_store` 28 and 18 | sign-off mutant check |
 
 ## Status
@@ -69,9 +70,10 @@ Closed:
 
 Open:
 
-* `line_store` has been routed to GDS with no router marker and +0.2 ps of
-  setup at SS by the flow's own timing (commit eb7eee1). It has not been
-  through the whole sign-off.
+* `line_store` has been routed to GDS with no router marker (commit
+  eb7eee1). The sign-off's timing and layout groups pass but for two
+  partition inputs that miss setup by 5 ps. DRC, LVS and the function
+  checks of the top have not been run, nor the whole sign-off.
 * Partition utilization is 59%, above the plan's 53%, because the partition
   has about 4,900 cells more than the size aim of 24,000 even at the
   smallest queue depth. The die width is fixed, so the core stays at
