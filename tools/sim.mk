@@ -74,3 +74,7 @@ endef
 $(foreach run,$(BENCH_RUNS),$(eval $(call bench_poppy_run,$(run))))
 
 bench-poppy: $(addprefix bench-poppy-,$(BENCH_RUNS))
+
+# Name of the simulator runs outside this folder
+.PHONY: bench-four-state
+bench-four-state: bench-poppy

@@ -100,3 +100,10 @@ tools-check:
 	@for command in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
 	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
 	done
+
+# Names of the equivalence rules outside this folder
+.PHONY: equivalence equivalence-placed $(addprefix equivalence-,tile_column line_store)
+equivalence: eqcheck
+equivalence-tile_column: eqcheck-tile_column
+equivalence-line_store: eqcheck-line_store
+equivalence-placed: ci-eqcheck
