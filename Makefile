@@ -42,7 +42,7 @@ include model/model.mk
 
 CI_DIR := $(BUILD)/ci
 comma := ,
-CI_STEPS := bench-tile_column bench-line_store bench-poppy flow eqcheck early-tile_column early-line_store
+CI_STEPS := bench-tile_column bench-line_store bench-four-state flow equivalence early-tile_column early-line_store
 
 ci_step = { $(2) ; } > $(CI_DIR)/$(1).log 2>&1 && echo "pass $(1)" > $(CI_DIR)/$(1).status \
 	|| { echo "FAIL $(1): see $(CI_DIR)/$(1).log" > $(CI_DIR)/$(1).status; tail -n 30 $(CI_DIR)/$(1).log; }
@@ -67,17 +67,17 @@ ci-step-bench-tile_column ci-step-bench-line_store: ci-step-bench-%:
 	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff_$*)
 
 # The testbench runs in the four-state simulator
-ci-step-bench-poppy:
-	@$(call ci_step,bench-poppy,$(MAKE) --no-print-directory -k bench-poppy)
+ci-step-bench-four-state:
+	@$(call ci_step,bench-four-state,$(MAKE) --no-print-directory -k bench-four-state)
 
 # tile_column through placement, the floorplan check and its own test
 ci-step-flow:
 	@$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
 
 # The placed netlist against the RTL
-ci-step-eqcheck: ci-step-flow
-	@grep -q '^pass' $(CI_DIR)/flow.status && $(call ci_step,eqcheck,$(MAKE) --no-print-directory ci-eqcheck) \
-		|| echo "FAIL eqcheck: the flow left no netlist" > $(CI_DIR)/eqcheck.status
+ci-step-equivalence: ci-step-flow
+	@grep -q '^pass' $(CI_DIR)/flow.status && $(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence-placed) \
+		|| echo "FAIL equivalence: the flow left no netlist" > $(CI_DIR)/equivalence.status
 
 # Constraints and taps before routing: tile_column on its placed DEF,
 # line_store on its synthesized netlist

@@ -77,7 +77,7 @@ A queue entry costs about 1,100 cells, close to the plan's thousand. Depths
 aim. The worst slack moves by tens of picoseconds between runs of nearly the
 same RTL (from +47 to +124 ps at depth 2), so the slack column says little
 about the depth. The final depth-2 netlist proves equal to its RTL
-(``make eqcheck-tile_column``, exit 0).
+(``make equivalence-tile_column``, which passes).
 
 The partition stays about 4,900 cells above the aim of 24,000. The reasons
 are in the record of the first synthesis.

@@ -96,7 +96,7 @@ equivalence tools listed in `tools/README.rst`. Build results go to `build/`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design description, testbench and mutants on both levels, `tile_column` through placement with its checks, equivalence of the placed netlist, and early sign-off of both levels |
-| `make bench` | the testbench runs in Verilator (`make bench-poppy` in the simulator) |
+| `make bench` | the testbench runs in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | the Murphi models of the ordering rules (needs Debian's `rumur`) |
 | `make synth` | synthesis of both levels |
 | `make tile_column-place`, `make line_store-place` | layout through detailed placement |
