@@ -95,7 +95,9 @@ report_clock_skew -digits 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $::hold_cells
+set_input_hold $input_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+set_input_hold 0
 set_dont_use $::dont_use
 detailed_placement
 check_placement

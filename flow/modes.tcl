@@ -18,6 +18,28 @@ proc read_modes {} {
   set_dont_use $::dont_use
 }
 
+# Hold repair can ask each input of a partition for more than its budget's
+# minimum of 0. The top reaches the partition's clock pin through a deeper
+# tree, whose early and late derates take that much from the hold of these
+# paths, and a hold cell there costs twice its delay in setup at SS.
+proc set_input_hold {margin} {
+  if {$margin == 0 && ![info exists ::input_hold_set]} {
+    return
+  }
+  set inputs {}
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && [get_name $port] ne "clk"} {
+      lappend inputs $port
+    }
+  }
+  foreach mode {func shift} {
+    set_mode $mode
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $inputs
+  }
+  set_mode func
+  set ::input_hold_set 1
+}
+
 # Registers that a port reaches or that reach a port, without the scan ports,
 # which only the chains' ends touch
 proc port_registers {} {

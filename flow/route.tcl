@@ -24,7 +24,9 @@ if {$step eq "global"} {
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $::hold_cells
+  set_input_hold $input_hold_margin
   repair_timing -hold -hold_margin $hold_margin
+  set_input_hold 0
   set_dont_use $::dont_use
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
@@ -47,8 +49,10 @@ detailed_route -output_drc $markers -verbose 1
 # Repair on extracted wires. Each round routes its changes and is undone if it
 # loses.
 unset_dont_use $::hold_cells
+set_input_hold $input_hold_margin
 repair_routed_timing -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::rcx_rules] -route_args [list -output_drc $markers]
+set_input_hold 0
 set_dont_use $::dont_use
 global_connect
 check_supplies {VDD VSS}

@@ -46,6 +46,7 @@ set async_inputs {rst_n presetn}
 set clock_skew_limit 25
 set clock_sink_slew 50
 set hold_margin 8
+set input_hold_margin 0
 
 # Routing. Over the partitions only M7 is free for signals.
 set signal_route_layers {M2 M7}

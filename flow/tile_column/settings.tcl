@@ -34,10 +34,12 @@ set scan_chain_limit 500
 set async_inputs {}
 set pin_spans {}
 
-# Clock tree and hold
+# Clock tree and hold. Hold repair holds the inputs 30 ps past their budget,
+# which the top's deeper clock tree and its derates take back.
 set clock_skew_limit 25
 set clock_sink_slew 50
 set hold_margin 8
+set input_hold_margin 30
 
 # Routing
 set signal_route_layers {M2 M6}
