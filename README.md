@@ -45,7 +45,9 @@ Timing is setup at SS and hold at FF, with 5% derate and 28 ps uncertainty.
 
 The partition `tile_column` is signed off: its whole sign-off run gave
 SIGNOFF PASS on commit 7046d05 (`runs/tile_column_signoff_2.rst`). The top
-`line_store` is not signed off yet, so the design as a whole is not.
+`line_store` is not signed off yet, so the design as a whole is not. Commit
+c7b47b6 later changed the partition's hold repair on its inputs, for the
+top's sake, and the partition has not been through the sign-off again since.
 
 Closed:
 
