@@ -1,6 +1,7 @@
 """Merge a routed DEF with the cell layouts into one GDS."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -24,7 +25,8 @@ def read_design(arguments, dbu):
     technology.load(arguments.tech)
     options = technology.load_layout_options
     config = options.lefdef_config
-    config.lef_files = arguments.lef
+    # The reader finds relative LEF paths from the DEF's folder
+    config.lef_files = [os.path.abspath(name) for name in arguments.lef]
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
     config.dbu = dbu
@@ -33,13 +35,36 @@ def read_design(arguments, dbu):
     return layout
 
 
+# Two cells of one name drawn apart, the design's own vias and a block's,
+# would merge into one. The design's cell takes a new name.
+def clear_clashes(layout, name, top):
+    incoming = db.Layout()
+    incoming.read(name)
+    for cell in incoming.each_cell():
+        own = layout.cell(cell.name)
+        if own is None or own.is_ghost_cell() or same_drawing(layout, own, incoming, cell):
+            continue
+        own.name = f"{top}_{own.name}"
+
+
+def same_drawing(layout, cell, other_layout, other):
+    for index in layout.layer_indexes():
+        other_index = other_layout.find_layer(layout.get_info(index))
+        mine = db.Region(cell.begin_shapes_rec(index))
+        theirs = db.Region(other.begin_shapes_rec(other_index)) if other_index is not None else db.Region()
+        if not (mine ^ theirs).is_empty():
+            return False
+    return True
+
+
 # Each placeholder cell of the DEF takes the layout of that name, and a cell
 # that a block's GDS brings again is taken from the first file. SRAMs have no
 # layout and stay empty, as black boxes.
-def merge_cells(layout, gds_files, empty):
+def merge_cells(layout, gds_files, empty, top):
     options = db.LoadLayoutOptions()
     options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for name in gds_files:
+        clear_clashes(layout, name, top)
         layout.read(name, options)
     missing = []
     for cell in layout.each_cell():
@@ -74,7 +99,7 @@ def main():
     if top is None:
         sys.exit(f"gds: the DEF has no cell {arguments.top}")
 
-    missing = merge_cells(layout, arguments.gds, arguments.empty)
+    missing = merge_cells(layout, arguments.gds, arguments.empty, arguments.top)
     if missing:
         sys.exit(f"gds: {len(missing)} cells have no layout, such as {missing[0]}")
 
