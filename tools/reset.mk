@@ -1,0 +1,1 @@
+# Four-state simulation of the reset

@@ -1,0 +1,1 @@
+# Scan shift simulation of the final netlists
