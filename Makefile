@@ -33,6 +33,11 @@ include tech/tech.mk
 include flow/flow.mk
 include tools/sim.mk
 include model/model.mk
+include tools/scan.mk
+include tools/reset.mk
+include scripts/timing.mk
+include scripts/correlation.mk
+include scripts/measure.mk
 
 # Continuous integration
 #

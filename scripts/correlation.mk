@@ -1,0 +1,1 @@
+# Correlation of the estimates with extraction and sign-off

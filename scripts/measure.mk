@@ -1,0 +1,1 @@
+# Own measurements of the floorplan, threshold mix and IR drop

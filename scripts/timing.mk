@@ -1,0 +1,1 @@
+# Flat timing across the levels and clock arrival over both levels
