@@ -548,6 +548,7 @@ The registers are an APB3 slave on ``pclk``. Accesses have no wait state
 (``apb_pready`` high) except while the ``pclk`` domain is in reset, when
 ``apb_pready`` is low. An address that no register decodes reads 0 and sets
 ``apb_pslverr``. Writes to read-only registers are ignored without an error.
+Bits that no field defines are ignored on writes and read as 0.
 
 .. list-table::
    :header-rows: 1
