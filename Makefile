@@ -67,9 +67,9 @@ ci: tools-check
 
 ci-steps: $(addprefix ci-step-,$(CI_STEPS))
 
-# Lock, design description, testbench and mutants, from the sources alone
+# Lock, design description, testbench, coverage and mutants, from the sources alone
 ci-step-bench-tile_column ci-step-bench-line_store: ci-step-bench-%:
-	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_DIR)/signoff_$*)
+	@$(call ci_step,bench-$*,signoff run signoff/$*.toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants --out $(CI_DIR)/signoff_$*)
 
 # The testbench runs in the four-state simulator
 ci-step-bench-four-state:
