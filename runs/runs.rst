@@ -143,3 +143,14 @@ sign-off command writes with ``--record``.
      - not run
      - not read
      - line_store to GDS
+   * - reset check
+     - e3ffec0
+     - both
+     - four-state reset simulation of the RTL and the routed netlists, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+     - Four-state reset check
