@@ -330,6 +330,7 @@ def trace_chains(module, outputs, partition_chains):
         inverted = 0
         flops = []
         buffers = 0
+        inverters = 0
         error = None
         for _ in range(100 * CHAIN_LIMIT):
             driver = drivers.get(net)
@@ -354,7 +355,7 @@ def trace_chains(module, outputs, partition_chains):
                 buffers += 1
                 net = connection(instance, "A")
             elif is_inverter(instance.cell):
-                buffers += 1
+                inverters += 1
                 inverted ^= 1
                 net = connection(instance, "A")
             elif instance.cell in partition_chains and pin == "scan_out":
@@ -375,6 +376,7 @@ def trace_chains(module, outputs, partition_chains):
             "length": length,
             "inverted": bool(inverted),
             "buffers": buffers,
+            "inverters": inverters,
             "first": flops[-1] if flops else "",
             "last": flops[0] if flops else "",
             "error": error or "",
@@ -523,7 +525,9 @@ def prepare(arguments):
         print(f"scan trace: {line}")
     lengths = [item["length"] for item in chains]
     print(f"scan trace: lengths {min(lengths)} to {max(lengths)}, "
-          f"{sum(item['inverted'] for item in chains)} inverted, {cycles} shift cycles")
+          f"{sum(item['inverted'] for item in chains)} inverted, "
+          f"{sum(item['buffers'] for item in chains)} buffers and {sum(item['inverters'] for item in chains)} inverters "
+          f"between the flops, {cycles} shift cycles")
     return 0
 
 
@@ -573,7 +577,7 @@ def judge(arguments):
     streams = stimulus(chains, cycles)
     failed = []
     lines = [f"Scan shift of {expected['level']} ({expected['netlist']}), {cycles} cycles", "",
-             f"{'chain':>5} {'length':>6} {'inverted':>8} {'measured':>12}  verdict"]
+             f"{'chain':>5} {'length':>6} {'inverted':>8} {'buffers':>7} {'measured':>12}  verdict"]
     for item in chains:
         chain = item["chain"]
         output = "".join(row[len(chains) - 1 - chain] for row in rows)
@@ -588,7 +592,8 @@ def judge(arguments):
         else:
             verdict = f"FAIL from cycle {mismatch}, scan_out {output[mismatch]}"
             failed.append(chain)
-        lines.append(f"{chain:>5} {item['length']:>6} {'yes' if item['inverted'] else 'no':>8} {measured:>12}  {verdict}")
+        buffers = item["buffers"] + item["inverters"]
+        lines.append(f"{chain:>5} {item['length']:>6} {'yes' if item['inverted'] else 'no':>8} {buffers:>7} {measured:>12}  {verdict}")
     lengths = [item["length"] for item in chains]
     summary = (f"scan shift {expected['level']}: {len(chains)} chains, {expected['flops']} flops, "
                f"lengths {min(lengths)} to {max(lengths)}, {sum(item['inverted'] for item in chains)} inverted, "
@@ -597,6 +602,9 @@ def judge(arguments):
     if failed:
         lines.append("failed chains: " + " ".join(str(chain) for chain in failed))
     (out / "report.txt").write_text("\n".join(lines) + "\n")
+    for line in lines[2:-1]:
+        if "FAIL" in line:
+            print(line)
     print(summary)
     if failed:
         print("failed chains: " + " ".join(str(chain) for chain in failed))
