@@ -13,6 +13,7 @@ CUT_CHAIN = 5
 SWAP_CHAINS = (9, 20)
 ENABLE_CHAIN = 13
 CLOCK_CHAIN = 26
+FALLING_CHAIN = 17
 PIN_CHAIN = 30
 
 
@@ -36,7 +37,7 @@ def chain_flops(module, outputs):
 
 def instance_span(text, name):
     """Start and end of an instance statement in the netlist text"""
-    match = re.search(r"\s(?:" + re.escape("\\" + name + " ") + "|" + re.escape(name) + r")\s*\(", text)
+    match = re.search(r"^[ \t]*\w+[ \t]+(?:" + re.escape("\\" + name + " ") + "|" + re.escape(name) + r")\s*\(", text, re.M)
     if not match:
         raise SystemExit(f"make_bad: no instance {name}")
     return match.start(), text.index(";", match.end())
@@ -97,6 +98,20 @@ def make(netlist, folder):
         flop = chains[chain][len(chains[chain]) // 3]
         write_case(folder, name, set_pin(text, flop.name, pin, "1'b0"), [rf"failed chains: {chain}"])
         cases.append(name)
+
+    # A flop on the falling edge shifts together with the flop before it, so the chain
+    # reads one cycle short with known values
+    chain = chains[FALLING_CHAIN]
+    flop = chain[2 * len(chain) // 3]
+    start, _, clock = pin_text(text, flop.name, "CLK")
+    falling = set_pin(text, flop.name, "CLK", "scan_bad_falling_clock")
+    falling = (falling[:start] + " wire scan_bad_falling_clock;\n INVx1_ASAP7_75t_R scan_bad_clock_inverter "
+               f"(.A({clock}),\n    .Y(scan_bad_falling_clock));\n" + falling[start:])
+    write_case(folder, "falling_edge", falling, [
+        rf"\s*{FALLING_CHAIN}\s+{len(chain)}\s+(yes|no)\s+\d+\s+{len(chain) - 1}( inv)?\s+FAIL from cycle \d+, scan_out [01]",
+        rf"failed chains: {FALLING_CHAIN}",
+    ])
+    cases.append("falling_edge")
 
     # A pin that no cell model has: the simulator refuses the netlist
     flop = chains[PIN_CHAIN][0]
