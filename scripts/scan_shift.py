@@ -313,6 +313,33 @@ def connection(instance, pin, bit=0):
     return bits[len(bits) - 1 - bit]
 
 
+def clock_root(net, drivers, memo):
+    """Input port behind a clock net, through buffers, inverters and clock gates"""
+    path = []
+    root = None
+    while root is None:
+        if net in memo:
+            root = memo[net]
+            break
+        path.append(net)
+        driver = drivers.get(net)
+        if driver is None:
+            root = net if net.startswith("1'b") else f"undriven {net}"
+        elif len(path) > 1000:
+            root = f"a loop at {net}"
+        elif driver[0] == "port":
+            root = driver[1]
+        elif driver[0].cell.startswith("ICG"):
+            net = connection(driver[0], "CLK")
+        elif is_buffer(driver[0].cell) or is_inverter(driver[0].cell):
+            net = connection(driver[0], "A")
+        else:
+            root = f"{driver[0].name} ({driver[0].cell})"
+    for step in path:
+        memo[step] = root
+    return root
+
+
 def trace_chains(module, outputs, partition_chains):
     """Length, inversion and flops of each chain of a module"""
     if "scan_in" not in module.ranges or "scan_out" not in module.ranges:
@@ -321,6 +348,7 @@ def trace_chains(module, outputs, partition_chains):
     if count == 0 or count != len(module.bits("scan_in")):
         raise CheckError(f"{module.name}: scan_in and scan_out differ in width")
     drivers = drivers_of(module, outputs)
+    clock_memo = {}
     chains = []
     seen = {}
     errors = []
@@ -331,6 +359,7 @@ def trace_chains(module, outputs, partition_chains):
         flops = []
         buffers = 0
         inverters = 0
+        clocks = set()
         error = None
         for _ in range(100 * CHAIN_LIMIT):
             driver = drivers.get(net)
@@ -350,6 +379,7 @@ def trace_chains(module, outputs, partition_chains):
                 flops.append(instance.name)
                 length += 1
                 inverted ^= 1
+                clocks.add(clock_root(connection(instance, "CLK"), drivers, clock_memo))
                 net = connection(instance, "SI")
             elif is_buffer(instance.cell):
                 buffers += 1
@@ -363,12 +393,15 @@ def trace_chains(module, outputs, partition_chains):
                 length += inner["length"]
                 inverted ^= int(inner["inverted"])
                 flops.append(f"{instance.name}/chain {bit}")
+                clocks.add(clock_root(connection(instance, inner["clock"]), drivers, clock_memo))
                 net = connection(instance, "scan_in", bit)
             else:
                 error = f"reaches pin {pin} of {instance.name} ({instance.cell})"
                 break
         else:
             error = "does not end"
+        if not error and len(clocks) != 1:
+            error = "flops on " + ", ".join(sorted(clocks))
         if error:
             errors.append(f"chain {chain}: {error}")
         chains.append({
@@ -377,6 +410,7 @@ def trace_chains(module, outputs, partition_chains):
             "inverted": bool(inverted),
             "buffers": buffers,
             "inverters": inverters,
+            "clock": next(iter(clocks)) if len(clocks) == 1 else "",
             "first": flops[-1] if flops else "",
             "last": flops[0] if flops else "",
             "error": error or "",
@@ -497,7 +531,7 @@ def prepare(arguments):
     if errors:
         for error in errors:
             print(f"scan trace: {error}")
-        print(f"scan trace: {len(errors)} errors in {arguments.netlist}")
+        print(f"scan trace: failed on {arguments.netlist}")
         return 1
 
     cycles = max(item["length"] for item in chains) + len(chain_pattern(0)) + MARGIN
@@ -577,7 +611,7 @@ def judge(arguments):
     streams = stimulus(chains, cycles)
     failed = []
     lines = [f"Scan shift of {expected['level']} ({expected['netlist']}), {cycles} cycles", "",
-             f"{'chain':>5} {'length':>6} {'inverted':>8} {'buffers':>7} {'measured':>12}  verdict"]
+             f"{'chain':>5} {'clock':>5} {'length':>6} {'inverted':>8} {'buffers':>7} {'measured':>12}  verdict"]
     for item in chains:
         chain = item["chain"]
         output = "".join(row[len(chains) - 1 - chain] for row in rows)
@@ -593,7 +627,7 @@ def judge(arguments):
             verdict = f"FAIL from cycle {mismatch}, scan_out {output[mismatch]}"
             failed.append(chain)
         buffers = item["buffers"] + item["inverters"]
-        lines.append(f"{chain:>5} {item['length']:>6} {'yes' if item['inverted'] else 'no':>8} {buffers:>7} {measured:>12}  {verdict}")
+        lines.append(f"{chain:>5} {item['clock']:>5} {item['length']:>6} {'yes' if item['inverted'] else 'no':>8} {buffers:>7} {measured:>12}  {verdict}")
     lengths = [item["length"] for item in chains]
     summary = (f"scan shift {expected['level']}: {len(chains)} chains, {expected['flops']} flops, "
                f"lengths {min(lengths)} to {max(lengths)}, {sum(item['inverted'] for item in chains)} inverted, "
