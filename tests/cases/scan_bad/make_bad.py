@@ -14,6 +14,7 @@ SWAP_CHAINS = (9, 20)
 ENABLE_CHAIN = 13
 CLOCK_CHAIN = 26
 FALLING_CHAIN = 17
+MIXED_CHAIN = 22
 PIN_CHAIN = 30
 
 
@@ -93,11 +94,22 @@ def make(netlist, folder):
     ])
     cases.append("swap")
 
-    # Faults the trace can't see: a flop left in functional mode, and one without a clock
-    for name, chain, pin in (("enable", ENABLE_CHAIN, "SE"), ("clock", CLOCK_CHAIN, "CLK")):
-        flop = chains[chain][len(chains[chain]) // 3]
-        write_case(folder, name, set_pin(text, flop.name, pin, "1'b0"), [rf"failed chains: {chain}"])
-        cases.append(name)
+    # A chain on two clocks: one flop clocked from a data input
+    flop = chains[MIXED_CHAIN][len(chains[MIXED_CHAIN]) // 4]
+    write_case(folder, "two_clocks", set_pin(text, flop.name, "CLK", "edge_rsp_valid"),
+               [rf"scan trace: chain {MIXED_CHAIN}: flops on clk, edge_rsp_valid"])
+    cases.append("two_clocks")
+
+    # A flop without clock
+    flop = chains[CLOCK_CHAIN][len(chains[CLOCK_CHAIN]) // 3]
+    write_case(folder, "clock", set_pin(text, flop.name, "CLK", "1'b0"),
+               [rf"scan trace: chain {CLOCK_CHAIN}: flops on 1'b0, clk"])
+    cases.append("clock")
+
+    # A flop left in functional mode, which the trace can't see
+    flop = chains[ENABLE_CHAIN][len(chains[ENABLE_CHAIN]) // 3]
+    write_case(folder, "enable", set_pin(text, flop.name, "SE", "1'b0"), [rf"failed chains: {ENABLE_CHAIN}"])
+    cases.append("enable")
 
     # A flop on the falling edge shifts together with the flop before it, so the chain
     # reads one cycle short with known values
@@ -108,7 +120,7 @@ def make(netlist, folder):
     falling = (falling[:start] + " wire scan_bad_falling_clock;\n INVx1_ASAP7_75t_R scan_bad_clock_inverter "
                f"(.A({clock}),\n    .Y(scan_bad_falling_clock));\n" + falling[start:])
     write_case(folder, "falling_edge", falling, [
-        rf"\s*{FALLING_CHAIN}\s+{len(chain)}\s+(yes|no)\s+\d+\s+{len(chain) - 1}( inv)?\s+FAIL from cycle \d+, scan_out [01]",
+        rf"\s*{FALLING_CHAIN}\s+clk\s+{len(chain)}\s+(yes|no)\s+\d+\s+{len(chain) - 1}( inv)?\s+FAIL from cycle \d+, scan_out [01]",
         rf"failed chains: {FALLING_CHAIN}",
     ])
     cases.append("falling_edge")
@@ -133,10 +145,18 @@ def expect(run):
     """Every expected line must appear in the check's log"""
     run = Path(run)
     log = (run / "check.log").read_text().splitlines() if (run / "check.log").is_file() else []
-    missing = [pattern for pattern in (run / "expected.txt").read_text().splitlines()
-               if pattern and not any(re.fullmatch(pattern, line) for line in log)]
+    found = []
+    missing = []
+    for pattern in (run / "expected.txt").read_text().splitlines():
+        lines = [line for line in log if re.fullmatch(pattern, line)]
+        if lines:
+            found.append(lines[0].strip())
+        elif pattern:
+            missing.append(pattern)
     for pattern in missing:
         print(f"make_bad: no line of {run / 'check.log'} matches {pattern}")
+    if not missing:
+        print(" | ".join(found))
     return 1 if missing else 0
 
 
