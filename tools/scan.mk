@@ -49,10 +49,10 @@ scan-shift-test: $(BUILD)/tile_column/final.v $(SCAN_FILES) $(SCAN_CASES)/make_b
 	  run=$(SCAN_DIR)/bad/$$case; \
 	  if ( $(call scan_check,$$run,tile_column,$$run/final.v) ) > $$run/check.log 2>&1; then \
 	    echo "FAIL $$case: the check passed"; failed=$$((failed + 1)); \
-	  elif python3 $(SCAN_CASES)/make_bad.py --expect $$run; then \
-	    echo "pass $$case: $$(tail -n 1 $$run/check.log)"; passed=$$((passed + 1)); \
+	  elif found=$$(python3 $(SCAN_CASES)/make_bad.py --expect $$run); then \
+	    echo "pass $$case: $$found"; passed=$$((passed + 1)); \
 	  else \
-	    echo "FAIL $$case: the check failed elsewhere, see $$run/check.log"; failed=$$((failed + 1)); \
+	    echo "$$found"; echo "FAIL $$case: the check failed elsewhere, see $$run/check.log"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
 	echo "scan-shift-test: $$passed passed, $$failed failed"; \
