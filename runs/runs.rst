@@ -154,3 +154,14 @@ sign-off command writes with ``--record``.
      - not read
      - not read
      - Four-state reset check
+   * - scan shift
+     - cd76457
+     - both
+     - shift of all 176 chains of the routed netlists, PASS
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - not read
+     - Scan shift of both levels
