@@ -500,7 +500,7 @@ def write_bench_files(module, chains, cycles, out):
 def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-    for stale in ("chains.json", "stimulus.txt", "dump.txt", "report.txt", "sources.txt"):
+    for stale in ("chains.json", "stimulus.txt", "dump.txt", "report.txt", "sources.txt", "sim.log", "sim.status"):
         (out / stale).unlink(missing_ok=True)
 
     partitions = {}
