@@ -2,6 +2,7 @@
 
 SCAN_DIR := $(BUILD)/scan
 SCAN_THREADS ?= 4
+SCAN_TIMEOUT ?= 600
 SCAN_MODELS := $(sort $(wildcard models/*.sv))
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_FILES := scripts/scan_shift.py tb/scan/scan_shift_tb.sv $(SCAN_MODELS)
@@ -10,10 +11,11 @@ SCAN_CASES := tests/cases/scan_bad
 # One check: trace, shift and verdict. $(1) run folder, $(2) level, $(3)
 # netlist, $(4) partition netlist or nothing. The cells run without their
 # specify blocks, from X. The simulator's exit status goes to the verdict,
-# which fails on any status but 0.
+# which fails on any status but 0, and a run past SCAN_TIMEOUT seconds ends
+# with status 124.
 scan_check = python3 scripts/scan_shift.py prepare --level $(2) --netlist $(3) $(if $(4),--partition $(4)) \
 		$(addprefix --model ,$(SCAN_MODELS)) --cells $(SCAN_CELLS) --out $(1) && \
-	{ $(SIM) sim --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --cache $(1)/cache \
+	{ timeout $(SCAN_TIMEOUT) $(SIM) sim --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --cache $(1)/cache \
 		--top scan_shift_tb -nospecify +incdir+$(1) $$(cat $(1)/sources.txt) \
 		+stimulus=$(1)/stimulus.txt +dump=$(1)/dump.txt > $(1)/sim.log 2>&1 \
 		&& echo 0 > $(1)/sim.status || echo $$? > $(1)/sim.status; } && \
