@@ -165,3 +165,25 @@ sign-off command writes with ``--record``.
      - not read
      - not read
      - Scan shift of both levels
+   * - measurements
+     - d42614c
+     - both
+     - own measurements of the final layouts: utilization, channels, SLVT share, IR drop split
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 6,545 (59.4%, FAIL against 53%)
+     - Own measurements of the finished layouts
+   * - outlines
+     - d42614c
+     - ``tile_column``
+     - outline at 53% computed from the final cell area: 265 x 152 um, top 1,326 x 164 um
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not read
+     - 6,545 needs 40,102 of core
+     - Outlines at 53% utilization
