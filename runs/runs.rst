@@ -155,7 +155,7 @@ sign-off command writes with ``--record``.
      - not read
      - Four-state reset check
    * - scan shift
-     - cd76457
+     - d687b2f
      - both
      - shift of all 176 chains of the routed netlists, PASS
      - not timed

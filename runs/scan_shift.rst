@@ -5,7 +5,7 @@ This run shifts a pattern through every scan chain of the routed netlists of
 ``tile_column`` (32 chains) and ``line_store`` (144 chains) in the four-state
 simulator. Each chain's expected length and inversion come from the netlist
 itself, and the simulation must reproduce them exactly. The figures below come
-from ``make scan-shift`` and ``make scan-shift-test`` at commit cd76457, on
+from ``make scan-shift`` and ``make scan-shift-test`` at commit d687b2f, on
 these netlists:
 
 .. list-table::
@@ -95,7 +95,7 @@ Results
      - 1 (chain 6)
      - 2,897 / 180
      - 394
-     - 12.7 s, 250 MB
+     - 13.4 s, 250 MB
      - 32 passed
    * - ``line_store``
      - 144
@@ -104,7 +104,7 @@ Results
      - 15
      - 1,520 / 0 at the top
      - 524
-     - 21.8 s, 690 MB
+     - 20.6 s, 690 MB
      - 144 passed
 
 Most of the time goes to reading the netlists, and the times vary by a few
@@ -148,7 +148,7 @@ Bad inputs
 ``make scan-shift-test`` makes eight bad cases from the partition's netlist
 (Bad netlists for the scan shift check, in ``tests/cases/scan_bad``) and
 passes only when the check fails on each of them, at the place that the
-case expects. It passed, 8 of 8, in 66 s.
+case expects. It passed, 8 of 8, in 69 s.
 
 .. list-table::
    :header-rows: 1
