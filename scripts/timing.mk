@@ -1,1 +1,107 @@
 # Flat timing across the levels and clock arrival over both levels
+
+TIMING_DIR := $(BUILD)/timing
+TIMING_THREADS := 3
+TIMING_MODES := func shift
+TIMING_CORNERS := ss ff
+TIMING_BLOCK_PATHS := u_column0 u_column1 u_column2 u_column3
+TIMING_UNANNOTATED_LIMIT := 0
+TILE_COLUMN_SIGNOFF := $(BUILD)/signoff/tile_column_full/report.json
+
+# The layouts are read as they stand and never rebuilt from here: a stamp
+# holds their checksums, so that a new layout reruns the sessions. A missing
+# file is written into the stamp and fails the session that reads it.
+timing_layout := $(BUILD)/line_store/final.v $(BUILD)/line_store/final.spef \
+	$(BUILD)/tile_column/final.v $(BUILD)/tile_column/final.spef
+timing_abstract := $(BUILD)/tile_column/abstract/tile_column.lef \
+	$(foreach corner,$(TIMING_CORNERS),$(BUILD)/tile_column/abstract/tile_column_$(corner).lib)
+timing_common := scripts/flat_design.tcl flow/checks.tcl constraints/line_store.sdc \
+	$(TIMING_DIR)/layout.stamp
+
+.PHONY: timing-layout
+timing-layout:
+
+$(TIMING_DIR)/layout.stamp: timing-layout
+	@mkdir -p $(@D)
+	@for file in $(BUILD)/tech/tech.tcl $(timing_layout) $(timing_abstract); do \
+	  if [ -e $$file ]; then sha256sum $$file; else echo "missing $$file"; fi; \
+	done > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Session environment: mode, corner, view, folder
+timing_env = MODE=$(1) CORNER=$(2) VIEW=$(3) OUT_DIR=$(4) THREADS=$(TIMING_THREADS) \
+	TECH_TCL=$(BUILD)/tech/tech.tcl SDC=constraints/line_store_$(1).sdc \
+	TOP_NETLIST=$(BUILD)/line_store/final.v TOP_SPEF=$(BUILD)/line_store/final.spef \
+	BLOCK_NETLIST=$(BUILD)/tile_column/final.v BLOCK_SPEF=$(BUILD)/tile_column/final.spef \
+	BLOCK_LEF=$(BUILD)/tile_column/abstract/tile_column.lef BLOCK_LIB=$(BUILD)/tile_column/abstract/tile_column_$(2).lib \
+	BLOCK_PATHS="$(TIMING_BLOCK_PATHS)" UNANNOTATED_LIMIT=$(TIMING_UNANNOTATED_LIMIT)
+
+# Run a session into the target's folder. A session that stops without a
+# verdict, or exits nonzero with a passing one, is written down as failed.
+define timing_session
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	status=0; \
+	$(call timing_env,$(1),$(2),$(3),$(@D)) $(PNR) -exit $(4) > $(@D)/session.log 2>&1 || status=$$?; \
+	if [ ! -s $@ ]; then \
+	  echo "FAIL $(notdir $(basename $(4))) $(3) $(1) $(2): session ended with $$status and no verdict, see $(@D)/session.log" > $@; \
+	elif [ $$status -ne 0 ] && ! grep -q '^FAIL' $@; then \
+	  echo "FAIL $(notdir $(basename $(4))) $(3) $(1) $(2): session ended with $$status, see $(@D)/session.log" > $@; \
+	fi; \
+	cat $@
+endef
+
+# One mode at one corner. The flat view reads both levels' netlists with the
+# partition's parasitics at each of its four copies, and the abstract view
+# reads line_store with the partition's timing views, for comparison only.
+define timing_target
+$(TIMING_DIR)/$(3)/$(1)_$(2)/verdict.txt: scripts/flat_timing.tcl constraints/line_store_$(1).sdc $(timing_common)
+	$$(call timing_session,$(1),$(2),$(3),scripts/flat_timing.tcl)
+endef
+
+$(foreach view,flat abstract,$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
+	$(eval $(call timing_target,$(mode),$(corner),$(view))))))
+
+flat_verdicts := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/flat/$(mode)_$(corner)/verdict.txt))
+abstract_verdicts := $(subst /flat/,/abstract/,$(flat_verdicts))
+
+# Setup at SS and hold at FF in both modes; fails on any failed flat session
+.PHONY: flat-timing
+flat-timing: $(flat_verdicts) $(abstract_verdicts) scripts/timing_summary.py
+	python3 scripts/timing_summary.py --timing $(TIMING_DIR) --modes $(TIMING_MODES) \
+		--partition $(TILE_COLUMN_SIGNOFF) | tee $(TIMING_DIR)/flat_timing.txt
+	@cat $(abstract_verdicts)
+	@cat $(flat_verdicts)
+	@! grep -h '^FAIL' $(flat_verdicts)
+
+# Clock arrival of clk and pclk over both levels, in functional operation
+arrival_verdicts := $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/arrival/func_$(corner)/verdict.txt)
+
+$(TIMING_DIR)/arrival/func_%/verdict.txt: scripts/clock_arrival.tcl constraints/line_store_func.sdc $(timing_common)
+	$(call timing_session,func,$*,flat,scripts/clock_arrival.tcl)
+
+.PHONY: clock-arrival
+clock-arrival: $(arrival_verdicts)
+	@for verdict in $^; do cat $$(dirname $$verdict)/summary.txt; done
+	@! grep -h '^FAIL' $^
+
+# Bad inputs: each case must fail its session with the expected verdict
+timing_cases := tests/cases/timing_bad
+
+.PHONY: flat-timing-test
+flat-timing-test: $(timing_cases)/cases.txt $(wildcard $(timing_cases)/*.tcl) scripts/flat_timing.tcl scripts/clock_arrival.tcl $(timing_common)
+	@failed=0; \
+	while read -r name script mode corner expected; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  folder=$(TIMING_DIR)/tests/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  if $(call timing_env,$$mode,$$corner,flat,$$folder) TIMING_CASE=$(timing_cases)/$$name.tcl \
+	      $(PNR) -exit scripts/$$script.tcl > $$folder/session.log 2>&1; then \
+	    echo "ACCEPTED $$name: the $$script check passed a bad input"; failed=1; \
+	  elif ! grep -q "^FAIL .*$$expected" $$folder/verdict.txt 2>/dev/null; then \
+	    echo "WRONG $$name: no verdict with '$$expected', see $$folder/session.log"; failed=1; \
+	  else \
+	    echo "refused $$name: $$(cat $$folder/verdict.txt)"; \
+	  fi; \
+	done < $(timing_cases)/cases.txt; \
+	exit $$failed
