@@ -1,0 +1,4 @@
+# Constraints without pclk
+proc after_constraints {} {
+  delete_clock [get_clocks pclk]
+}
