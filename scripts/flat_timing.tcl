@@ -64,12 +64,14 @@ foreach side {max min} check {setup hold} {
   set count [dict create]
   set total [dict create]
   set listed {}
+  set endpoints [open [file join $out_dir endpoints_$check.txt] w]
   foreach end $ends {
     set start [get_property $end startpoint]
     set finish [get_property $end endpoint]
     set slack [get_property $end slack]
     set class [path_class $start $finish]
     dict incr count $class
+    puts $endpoints "$slack [get_full_name $finish]"
     if {![dict exists $total $class]} {
       dict set total $class 0.0
     }
@@ -83,6 +85,7 @@ foreach side {max min} check {setup hold} {
       lappend listed [format "%8.1f  %-18s %s -> %s" $slack $class [get_full_name $start] [get_full_name $finish]]
     }
   }
+  close $endpoints
 
   say "$check at $corner: WNS [format %.1f $worst] ps, TNS [format %.1f $tns] ps, [llength $ends] endpoints within $window ps"
   say [format "  %-18s %10s %10s %10s" class endpoints "WNS (ps)" "TNS (ps)"]

@@ -18,6 +18,17 @@ def read_figures(path):
     return figures
 
 
+def read_endpoints(path):
+    slacks = {}
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                slack, name = line.split(maxsplit=1)
+                name = name.strip()
+                slacks[name] = min(float(slack), slacks.get(name, float("inf")))
+    return slacks
+
+
 def worst(figures, check, suffixes):
     values = [figures[f"{check}_wns_{suffix}"] for suffix in suffixes if f"{check}_wns_{suffix}" in figures]
     return min(values) if values else None
@@ -66,12 +77,34 @@ def main():
                          cell(worst(flat, check, ["top"]), window), cell(abstract.get(f"{check}_wns")),
                          cell(None if alone is None else alone * 1000.0)))
 
+    # Endpoints at the top that both views time within the window
+    shared_header = ("mode", "check", "endpoints", "mean flat - abstract", "largest loss", "endpoint")
+    shared_rows = []
+    for mode in args.modes:
+        for check, corner in CHECKS:
+            flat = read_endpoints(os.path.join(args.timing, "flat", f"{mode}_{corner}", f"endpoints_{check}.txt"))
+            abstract = read_endpoints(os.path.join(args.timing, "abstract", f"{mode}_{corner}", f"endpoints_{check}.txt"))
+            names = sorted(set(flat) & set(abstract))
+            if not names:
+                shared_rows.append((mode, f"{check} {corner.upper()}", "0", "-", "-", "-"))
+                continue
+            differences = {name: flat[name] - abstract[name] for name in names}
+            loss = min(names, key=lambda name: differences[name])
+            shared_rows.append((mode, f"{check} {corner.upper()}", str(len(names)),
+                                f"{sum(differences.values()) / len(names):+.1f}", f"{differences[loss]:+.1f}", loss))
+
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     print("Worst slack in ps; partition, boundary and top are the flat paths inside a partition copy,")
     print("across its boundary and at the top alone; '>' gives the session's window where no path lies within it,")
     print("and '-' a figure that is missing.")
     print("  ".join(text.ljust(width) for text, width in zip(header, widths)))
     for row in rows:
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)))
+    print()
+    print("Flat slack minus the abstract's at the top's endpoints that both time, in ps")
+    widths = [max(len(str(row[column])) for row in shared_rows + [shared_header]) for column in range(len(shared_header))]
+    print("  ".join(text.ljust(width) for text, width in zip(shared_header, widths)))
+    for row in shared_rows:
         print("  ".join(text.ljust(width) for text, width in zip(row, widths)))
     return 0
 
