@@ -187,3 +187,14 @@ sign-off command writes with ``--record``.
      - not read
      - 6,545 needs 40,102 of core
      - Outlines at 53% utilization
+   * - flat timing
+     - a28fc1b
+     - ``line_store`` with four ``tile_column`` copies in gates
+     - routed layouts timed flat, both modes, and clock arrival over both levels
+     - +15.4
+     - 0
+     - +9.2
+     - not read
+     - not read
+     - not read
+     - Flat timing and clock arrival over both levels
