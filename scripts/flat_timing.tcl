@@ -50,7 +50,7 @@ foreach side {max min} check {setup hold} {
     fault "$check TNS not understood: $text"
     continue
   }
-  if {![string is double -strict $worst]} {
+  if {![string is double -strict $worst] || [string match -nocase *inf* $worst]} {
     fault "no constrained $check path"
     continue
   }

@@ -6,6 +6,7 @@ TIMING_MODES := func shift
 TIMING_CORNERS := ss ff
 TIMING_BLOCK_PATHS := u_column0 u_column1 u_column2 u_column3
 TIMING_UNANNOTATED_LIMIT := 0
+TIMING_TIMEOUT := 1800
 TILE_COLUMN_SIGNOFF := $(BUILD)/signoff/tile_column_full/report.json
 
 # The layouts are read as they stand and never rebuilt from here: a stamp
@@ -37,12 +38,13 @@ timing_env = MODE=$(1) CORNER=$(2) VIEW=$(3) OUT_DIR=$(4) THREADS=$(TIMING_THREA
 	BLOCK_PATHS="$(TIMING_BLOCK_PATHS)" UNANNOTATED_LIMIT=$(TIMING_UNANNOTATED_LIMIT)
 
 # Run a session into the target's folder. A session that stops without a
-# verdict, or exits nonzero with a passing one, is written down as failed.
+# verdict, runs out of time, or exits nonzero with a passing one, is written
+# down as failed.
 define timing_session
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	status=0; \
-	$(call timing_env,$(1),$(2),$(3),$(@D)) $(PNR) -exit $(4) > $(@D)/session.log 2>&1 || status=$$?; \
+	$(call timing_env,$(1),$(2),$(3),$(@D)) timeout $(TIMING_TIMEOUT) $(PNR) -exit $(4) > $(@D)/session.log 2>&1 || status=$$?; \
 	if [ ! -s $@ ]; then \
 	  echo "FAIL $(notdir $(basename $(4))) $(3) $(1) $(2): session ended with $$status and no verdict, see $(@D)/session.log" > $@; \
 	elif [ $$status -ne 0 ] && ! grep -q '^FAIL' $@; then \
@@ -96,7 +98,7 @@ flat-timing-test: $(timing_cases)/cases.txt $(wildcard $(timing_cases)/*.tcl) sc
 	  folder=$(TIMING_DIR)/tests/$$name; \
 	  rm -rf $$folder; mkdir -p $$folder; \
 	  if $(call timing_env,$$mode,$$corner,flat,$$folder) TIMING_CASE=$(timing_cases)/$$name.tcl \
-	      $(PNR) -exit scripts/$$script.tcl > $$folder/session.log 2>&1; then \
+	      timeout $(TIMING_TIMEOUT) $(PNR) -exit scripts/$$script.tcl > $$folder/session.log 2>&1; then \
 	    echo "ACCEPTED $$name: the $$script check passed a bad input"; failed=1; \
 	  elif ! grep -q "^FAIL .*$$expected" $$folder/verdict.txt 2>/dev/null; then \
 	    echo "WRONG $$name: no verdict with '$$expected', see $$folder/session.log"; failed=1; \
