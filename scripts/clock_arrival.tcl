@@ -14,6 +14,9 @@ proc figure {name value} {
   puts $::figures "$name $value"
 }
 
+# Clock gates that are known to stay shut in this mode
+set held_gates $::env(HELD_GATES)
+
 # Limits of the specification's clocking section, in ps
 set port_register_limit 30.0
 set level_offset_limit 20.0
@@ -36,8 +39,7 @@ proc mean {values} {
 
 # Group of a clock pin: its level, register or SRAM
 proc sink_group {pin kind} {
-  set level [level_of $pin]
-  expr {$level eq "top" ? "top $kind" : "$level $kind"}
+  return "[level_of $pin] $kind"
 }
 
 # The clock gate whose output has no arrival while its clock input has one,
@@ -68,6 +70,7 @@ proc clock_pin_of {pin} {
   lindex [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] 0
 }
 
+set held_seen {}
 say "line_store clock arrival, $view view, mode $mode, corner $corner"
 say "arrival is the rising edge at the clock pin, midway between early and late, with propagated clocks and the derates of $sdc"
 say ""
@@ -109,9 +112,13 @@ foreach clock_name {clk pclk} {
     fault "$missing registers of $clock_name have no clock arrival"
   }
   dict for {gate count} $held {
-    say "  $count registers behind $gate, whose enable is held off in $mode"
+    say "  $count registers behind $gate, which passes no clock in $mode"
+    if {$gate ni $held_gates} {
+      fault "$count registers behind $gate get no $clock_name in $mode"
+    }
   }
   figure ${clock_name}_held_off [tcl::mathop::+ 0 {*}[dict values $held]]
+  lappend held_seen {*}[dict keys $held]
   if {![dict size $arrivals]} {
     fault "no register on $clock_name"
     continue
@@ -274,6 +281,12 @@ foreach clock_name {clk pclk} {
     }
   }
   say ""
+}
+
+foreach gate $held_gates {
+  if {$gate ni $held_seen} {
+    fault "$gate is listed as shut but passes the clock"
+  }
 }
 
 close $figures

@@ -35,7 +35,7 @@ timing_env = MODE=$(1) CORNER=$(2) VIEW=$(3) OUT_DIR=$(4) THREADS=$(TIMING_THREA
 	TOP_NETLIST=$(BUILD)/line_store/final.v TOP_SPEF=$(BUILD)/line_store/final.spef \
 	BLOCK_NETLIST=$(BUILD)/tile_column/final.v BLOCK_SPEF=$(BUILD)/tile_column/final.spef \
 	BLOCK_LEF=$(BUILD)/tile_column/abstract/tile_column.lef BLOCK_LIB=$(BUILD)/tile_column/abstract/tile_column_$(2).lib \
-	BLOCK_PATHS="$(TIMING_BLOCK_PATHS)" UNANNOTATED_LIMIT=$(TIMING_UNANNOTATED_LIMIT)
+	BLOCK_PATHS="$(TIMING_BLOCK_PATHS)" UNANNOTATED_LIMIT=$(TIMING_UNANNOTATED_LIMIT) HELD_GATES="$(TIMING_HELD_GATES)"
 
 # Run a session into the target's folder. A session that stops without a
 # verdict, runs out of time, or exits nonzero with a passing one, is written
@@ -78,6 +78,10 @@ flat-timing: $(flat_verdicts) $(abstract_verdicts) scripts/timing_summary.py
 
 # Clock arrival of clk and pclk over both levels, in functional operation
 arrival_verdicts := $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/arrival/func_$(corner)/verdict.txt)
+
+# u_column0 has no west edge store, so the top ties its edge_rsp_valid low and
+# the edge fetch's landing gate never opens in functional operation.
+TIMING_HELD_GATES := u_column0/u_fetch.u_land_gate.u_cell
 
 $(TIMING_DIR)/arrival/func_%/verdict.txt: scripts/clock_arrival.tcl constraints/line_store_func.sdc $(timing_common)
 	$(call timing_session,func,$*,flat,scripts/clock_arrival.tcl)
