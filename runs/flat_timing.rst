@@ -12,6 +12,8 @@ and SRAM of both levels.
 
 The run was ``make flat-timing clock-arrival flat-timing-test`` at commit
 a28fc1b, 3 threads, on the routed layouts that were current on 21 December.
+The same commands at 5a775b8, after the checks gained a time limit and the
+list of shut clock gates, gave the same figures.
 The sessions name their inputs by checksum in ``build/timing/layout.stamp``:
 ``line_store`` final netlist 9dcd81fb and parasitics 3d837244, ``tile_column``
 final netlist 7e913e30 and parasitics 35f6ac9c, which is the layout of the
@@ -150,7 +152,8 @@ In ``func``, 466 registers of ``u_column0`` are not timed. They are the
 landing register of the edge fetch, behind ``u_fetch.u_land_gate``, whose
 enable is tied off at the top because ``u_column0`` has no west edge store.
 The clock never reaches them in functional operation. In ``shift`` the scan
-enable opens the gate and they are timed.
+enable opens the gate and they are timed. The clock arrival check names this
+gate and fails on registers behind any other gate that passes no clock.
 
 Clock arrival
 -------------
@@ -311,6 +314,8 @@ Bad inputs
      - no clock ``pclk``
    * - ``u_column2``'s tree cut at its root
      - no ``u_column2`` register on ``clk``
+   * - ``u_column2``'s landing clock gate held shut
+     - 466 registers behind it get no ``clk``
 
 Not checked
 -----------
