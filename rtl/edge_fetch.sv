@@ -164,7 +164,20 @@ module edge_fetch (
     end
   end
 
-  room_for_push: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !room));
-  expected_response: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(edge_rsp_valid && in_flight == '0));
+  // Checks start once reset has been high for four cycles in a row. The
+  // reset comes through four registers from rst_n, so start-up values can
+  // fake a shorter reset pulse before the real one arrives.
+  logic [3:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  room_for_push: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(push && !room));
+  expected_response: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(edge_rsp_valid && in_flight == '0));
 
 endmodule

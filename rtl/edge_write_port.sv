@@ -47,6 +47,19 @@ module edge_write_port (
     .out_data    ({edge_wr_filter, edge_wr_last, edge_wr_group, edge_wr_data})
   );
 
-  one_writer: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(recon_push && filter_push));
+  // Checks start once reset has been high for four cycles in a row. The
+  // reset comes through four registers from rst_n, so start-up values can
+  // fake a shorter reset pulse before the real one arrives.
+  logic [3:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  one_writer: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(recon_push && filter_push));
 
 endmodule

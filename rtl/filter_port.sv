@@ -144,7 +144,20 @@ module filter_port (
   assign range_error = issue && ((left && group[8:5] != '0) || (ranged && overrun));
   assign empty_error = issue && !touch && !write;
 
-  block_of_key: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once reset has been high for four cycles in a row. The
+  // reset comes through four registers from rst_n, so start-up values can
+  // fake a shorter reset pulse before the real one arrives.
+  logic [3:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  block_of_key: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     !head_valid || key_block == (left ? 18'(1) << (16 + key_index[5]) : 18'(1) << key_index[8:5]));
 
 endmodule

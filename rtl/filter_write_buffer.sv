@@ -98,7 +98,20 @@ module filter_write_buffer (
   assign fetch_match = |fetch_hit;
   assign read_data = ({120{read_select[0]}} & data[0]) | ({120{read_select[1]}} & data[1]);
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !room));
-  retire_valid: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(head_go && !head_valid));
+  // Checks start once reset has been high for four cycles in a row. The
+  // reset comes through four registers from rst_n, so start-up values can
+  // fake a shorter reset pulse before the real one arrives.
+  logic [3:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(push && !room));
+  retire_valid: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(head_go && !head_valid));
 
 endmodule

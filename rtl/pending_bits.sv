@@ -154,11 +154,24 @@ module pending_bits (
     end
   end
 
-  set_meets_clear: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  // Checks start once reset has been high for four cycles in a row. The
+  // reset comes through four registers from rst_n, so start-up values can
+  // fake a shorter reset pulse before the real one arrives.
+  logic [3:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  set_meets_clear: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     !(set_valid && (set_left ? pred_side[set_index[5]][set_index[4:0]] || filter_side[set_index[5]][set_index[4:0]]
                              : pred_above[set_index[8:5]][set_index[4:0]]
                                || filter_above[set_index[8:5]][set_index[4:0]])));
-  busy_set_once: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  busy_set_once: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0)
     !(busy_set && (busy_block & busy_set_mask) != '0));
 
 endmodule

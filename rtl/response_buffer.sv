@@ -138,7 +138,20 @@ module response_buffer #(
 
   end
 
-  credit_taken: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(reserve && !space));
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(to_spare && stored == CREDIT_BITS'(SPARE)));
+  // Checks start once reset has been high for four cycles in a row. The
+  // reset comes through four registers from rst_n, so start-up values can
+  // fake a shorter reset pulse before the real one arrives.
+  logic [3:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  credit_taken: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(reserve && !space));
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(to_spare && stored == CREDIT_BITS'(SPARE)));
 
 endmodule

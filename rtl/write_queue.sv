@@ -304,12 +304,25 @@ module write_queue #(
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (reset !== 1'b0) !(push && !room));
-  one_stops: assert property (@(posedge clk) disable iff (reset !== 1'b0) (go & (go - 1'b1)) == '0);
-  one_pred_match: assert property (@(posedge clk) disable iff (reset !== 1'b0) (pred_match & (pred_match - 1'b1)) == '0);
-  one_filter_match: assert property (@(posedge clk) disable iff (reset !== 1'b0) (filter_match & (filter_match - 1'b1)) == '0);
-  retire_visible: assert property (@(posedge clk) disable iff (reset !== 1'b0) (retire & ~(valid & (visible | go))) == '0);
-  fresh_goes: assert property (@(posedge clk) disable iff (reset !== 1'b0) (fresh & ~eligible) == '0);
-  one_fresh: assert property (@(posedge clk) disable iff (reset !== 1'b0) (fresh & (fresh - 1'b1)) == '0);
+  // Checks start once reset has been high for four cycles in a row. The
+  // reset comes through four registers from rst_n, so start-up values can
+  // fake a shorter reset pulse before the real one arrives.
+  logic [3:0] reset_history = '0;
+  logic       checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    reset_history <= {reset_history[2:0], reset === 1'b1};
+    if (&reset_history) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) !(push && !room));
+  one_stops: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) (go & (go - 1'b1)) == '0);
+  one_pred_match: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) (pred_match & (pred_match - 1'b1)) == '0);
+  one_filter_match: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) (filter_match & (filter_match - 1'b1)) == '0);
+  retire_visible: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) (retire & ~(valid & (visible | go))) == '0);
+  fresh_goes: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) (fresh & ~eligible) == '0);
+  one_fresh: assert property (@(posedge clk) disable iff (!checks_on || reset !== 1'b0) (fresh & (fresh - 1'b1)) == '0);
 
 endmodule
