@@ -16,7 +16,7 @@ timing_layout := $(BUILD)/line_store/final.v $(BUILD)/line_store/final.spef \
 	$(BUILD)/tile_column/final.v $(BUILD)/tile_column/final.spef
 timing_abstract := $(BUILD)/tile_column/abstract/tile_column.lef \
 	$(foreach corner,$(TIMING_CORNERS),$(BUILD)/tile_column/abstract/tile_column_$(corner).lib)
-timing_common := scripts/flat_design.tcl flow/checks.tcl constraints/line_store.sdc \
+timing_common := scripts/timing.mk scripts/flat_design.tcl flow/checks.tcl constraints/line_store.sdc \
 	$(TIMING_DIR)/layout.stamp
 
 .PHONY: timing-layout
