@@ -1,1 +1,131 @@
 # Correlation of the estimates with extraction and sign-off
+
+CORRELATION_DIR := $(BUILD)/correlation
+CORRELATION_THREADS := 3
+CORRELATION_SIGNOFF := $(BUILD)/signoff
+
+# The layouts and sign-off results are read as they stand and never rebuilt
+# from here: a stamp holds their checksums, so that a new layout or a new
+# sign-off run reruns the level. A missing file goes into the stamp as such,
+# and the step that reads it fails.
+correlation_reads = $(BUILD)/$(1)/5_1_grt.odb $(BUILD)/$(1)/final.def $(BUILD)/tech/tech.tcl $(BUILD)/tech/rc.tcl \
+	$(CORRELATION_SIGNOFF)/$(1)_full/layout/final.def \
+	$(CORRELATION_SIGNOFF)/$(1)_full/timing/func/SS/sta.tsv $(CORRELATION_SIGNOFF)/$(1)_full/timing/func/FF/sta.tsv
+correlation_reads.line_store := $(abstract)/tile_column.lef $(abstract)/tile_column_ss.lib $(abstract)/tile_column_ff.lib
+
+correlation_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_TCL=$(FLOW_TECH) THREADS=$(CORRELATION_THREADS) \
+	SDC=$(FLOW_SDC.$(1)) OUT_DIR=$(CORRELATION_DIR)/$(1)
+
+.PHONY: correlation-layout
+correlation-layout:
+
+define correlation_level
+
+$(CORRELATION_DIR)/$(1)/layout.stamp: correlation-layout
+	@mkdir -p $$(@D)
+	@for file in $(call correlation_reads,$(1)) $(correlation_reads.$(1)); do \
+	  if [ -e $$$$file ]; then sha256sum $$$$file; else echo "missing $$$$file"; fi; \
+	done > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# Estimates on the global routes
+$(CORRELATION_DIR)/$(1)/estimate_ss.spef $(CORRELATION_DIR)/$(1)/global_lengths.txt &: \
+		$(CORRELATION_DIR)/$(1)/layout.stamp scripts/rc_correlation.tcl flow/load.tcl flow/$(1)/settings.tcl
+	$$(call correlation_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/5_1_grt.odb RC_STEP=estimate \
+		$$(PNR) -exit scripts/rc_correlation.tcl > $(CORRELATION_DIR)/$(1)/estimate.log 2>&1
+
+$(CORRELATION_DIR)/$(1)/global_slack.tsv: $(CORRELATION_DIR)/$(1)/layout.stamp scripts/slack_correlation.tcl \
+		flow/load.tcl flow/modes.tcl flow/$(1)/settings.tcl $$(FLOW_SDC.$(1))
+	$$(call correlation_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/5_1_grt.odb SLACK_STEP=estimate \
+		$$(PNR) -exit scripts/slack_correlation.tcl > $(CORRELATION_DIR)/$(1)/global_slack.log 2>&1
+
+# OpenRCX on the final DEF. The router's own extraction gave 19% more median
+# net capacitance than this one, which the sign-off times with.
+$(CORRELATION_DIR)/$(1)/extracted.spef $(CORRELATION_DIR)/$(1)/routed_lengths.txt &: \
+		$(CORRELATION_DIR)/$(1)/layout.stamp scripts/rc_correlation.tcl
+	$$(call correlation_env,$(1)) $$(flow_env.$(1)) DEF=$(BUILD)/$(1)/final.def RC_STEP=extract \
+		openroad -no_splash -no_init -threads $(CORRELATION_THREADS) -exit scripts/rc_correlation.tcl \
+		> $(CORRELATION_DIR)/$(1)/extract.log 2>&1
+
+# Signed-off slack: the whole sign-off run's where it timed this layout to
+# the end, else a run of the slack check of our own. That run exits 1 on
+# negative slack, so its facts are judged by their end line instead.
+$(CORRELATION_DIR)/$(1)/signed_off_ss.tsv $(CORRELATION_DIR)/$(1)/signed_off_ff.tsv &: $(CORRELATION_DIR)/$(1)/layout.stamp
+	source=$(CORRELATION_SIGNOFF)/$(1)_full; \
+	if ! cmp -s $$$$source/layout/final.def $(BUILD)/$(1)/final.def \
+	    || [ "$$$$(tail -n 1 $$$$source/timing/func/SS/sta.tsv 2>/dev/null)" != end ] \
+	    || [ "$$$$(tail -n 1 $$$$source/timing/func/FF/sta.tsv 2>/dev/null)" != end ]; then \
+	  source=$(CORRELATION_DIR)/$(1)/signoff; \
+	  signoff run signoff/$(1).toml -j $(CORRELATION_THREADS) --only slack --out $$$$source \
+	    > $(CORRELATION_DIR)/$(1)/signoff.log 2>&1 || true; \
+	fi; \
+	echo "signed-off slack of $(1) from $$$$source"; \
+	for corner in ss ff; do \
+	  grep -E '^(slack\s|end$$$$)' $$$$source/timing/func/$$$${corner^^}/sta.tsv > $(CORRELATION_DIR)/$(1)/signed_off_$$$$corner.tsv; \
+	done
+
+# Each comparison writes its report beside the pass stamp, which it leaves
+# only when the figures are within their limits
+$(CORRELATION_DIR)/$(1)/rc.pass: $(CORRELATION_DIR)/$(1)/estimate_ss.spef $(CORRELATION_DIR)/$(1)/global_lengths.txt \
+		$(CORRELATION_DIR)/$(1)/extracted.spef $(CORRELATION_DIR)/$(1)/routed_lengths.txt flow/$(1)/settings.tcl
+	LEVEL=$(1) OUT_DIR=$$(@D) RC_STEP=compare ESTIMATE_SPEF=$$(@D)/estimate_ss.spef GLOBAL_LENGTHS=$$(@D)/global_lengths.txt \
+		EXTRACTED_SPEF=$$(@D)/extracted.spef ROUTED_LENGTHS=$$(@D)/routed_lengths.txt tclsh scripts/rc_correlation.tcl
+	touch $$@
+
+$(CORRELATION_DIR)/$(1)/slack.pass: $(CORRELATION_DIR)/$(1)/global_slack.tsv \
+		$(CORRELATION_DIR)/$(1)/signed_off_ss.tsv $(CORRELATION_DIR)/$(1)/signed_off_ff.tsv
+	LEVEL=$(1) OUT_DIR=$$(@D) SLACK_STEP=compare GLOBAL_SLACK=$$< \
+		SIGNED_SETUP=$$(@D)/signed_off_ss.tsv SIGNED_HOLD=$$(@D)/signed_off_ff.tsv tclsh scripts/slack_correlation.tcl
+	touch $$@
+
+.PHONY: correlation-$(1)
+correlation-$(1): $(CORRELATION_DIR)/$(1)/rc.pass $(CORRELATION_DIR)/$(1)/slack.pass
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call correlation_level,$(level))))
+
+# Both levels are judged even when the first fails
+.PHONY: correlation
+correlation:
+	$(MAKE) --no-print-directory -k $(addprefix correlation-,$(LEVELS))
+
+# Each comparison must refuse the bad inputs in tests/cases/correlation_bad
+# with the line given there, and pass the controls. The scaled RC file is
+# tried on the partition's real global routes and extraction.
+correlation_cases := tests/cases/correlation_bad
+correlation_tests := $(CORRELATION_DIR)/tests
+
+.PHONY: correlation-test
+correlation-test: $(correlation_cases)/cases.tcl $(correlation_cases)/expected.txt $(correlation_cases)/rc_scaled.tcl \
+		scripts/rc_correlation.tcl scripts/slack_correlation.tcl \
+		$(CORRELATION_DIR)/tile_column/extracted.spef $(CORRELATION_DIR)/tile_column/routed_lengths.txt
+	rm -rf $(correlation_tests)
+	mkdir -p $(correlation_tests)/rc_scaled
+	tclsh $(correlation_cases)/cases.tcl $(correlation_tests)
+	$(call correlation_env,tile_column) OUT_DIR=$(correlation_tests)/rc_scaled DATABASE=$(BUILD)/tile_column/5_1_grt.odb \
+		RC_STEP=estimate RC_FILE=$(correlation_cases)/rc_scaled.tcl \
+		$(PNR) -exit scripts/rc_correlation.tcl > $(correlation_tests)/rc_scaled/estimate.log 2>&1
+	ln -s $(abspath $(CORRELATION_DIR)/tile_column/extracted.spef $(CORRELATION_DIR)/tile_column/routed_lengths.txt) \
+		$(correlation_tests)/rc_scaled/
+	while read -r name expected; do \
+	  case=$(correlation_tests)/$$name; \
+	  status=0; \
+	  if [ $${name%%_*} = rc ]; then \
+	    LEVEL=tile_column OUT_DIR=$$case RC_STEP=compare ESTIMATE_SPEF=$$case/estimate_ss.spef GLOBAL_LENGTHS=$$case/global_lengths.txt \
+	      EXTRACTED_SPEF=$$case/extracted.spef ROUTED_LENGTHS=$$case/routed_lengths.txt \
+	      tclsh scripts/rc_correlation.tcl > $$case/compare.log 2>&1 || status=$$?; \
+	  else \
+	    LEVEL=tile_column OUT_DIR=$$case SLACK_STEP=compare GLOBAL_SLACK=$$case/global_slack.tsv \
+	      SIGNED_SETUP=$$case/signed_off_ss.tsv SIGNED_HOLD=$$case/signed_off_ff.tsv \
+	      tclsh scripts/slack_correlation.tcl > $$case/compare.log 2>&1 || status=$$?; \
+	  fi; \
+	  if [ "$$expected" = pass ]; then \
+	    [ $$status -eq 0 ] || { echo "$$name: refused, see $$case/compare.log"; exit 1; }; \
+	    echo "$$name: passed as expected"; \
+	  else \
+	    [ $$status -ne 0 ] || { echo "$$name: passed the bad input, see $$case/compare.log"; exit 1; }; \
+	    grep -qF -- "$$expected" $$case/compare.log || { echo "$$name: failed without '$$expected'"; tail -n 3 $$case/compare.log; exit 1; }; \
+	    echo "$$name: failed as expected"; \
+	  fi; \
+	done < $(correlation_cases)/expected.txt
