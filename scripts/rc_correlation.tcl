@@ -4,11 +4,18 @@ set step $::env(RC_STEP)
 set out $::env(OUT_DIR)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-# Estimate on the global routes, with the flow's RC or the file in RC_FILE
+# Estimates on the global routes. The route stage reads the kit's extraction
+# rules, which then take the place of the flow's RC file, so the RC file
+# alone is estimated first, for reference. A layer RC file in RC_FILE
+# replaces the rules.
 if {$step eq "estimate"} {
   source [file join $root flow load.tcl]
+  estimate_parasitics -global_routing -spef_file [file join $out layer_rc.spef]
+
   if {[info exists ::env(RC_FILE)]} {
     source $::env(RC_FILE)
+  } else {
+    set_extraction_rules_file $::rcx_rules
   }
   estimate_parasitics -global_routing -spef_file [file join $out estimate.spef]
   report_wire_length -net * -global_route -verbose -file [file join $out global_lengths.txt]
@@ -52,6 +59,7 @@ if {$step ne "compare"} {
 
 set level $::env(LEVEL)
 set limit_pct 8.0
+set judged [expr {![info exists ::env(REFERENCE)]}]
 set layer_names {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 
 proc fail {message} {
@@ -224,12 +232,13 @@ set compared [tcl::mathop::+ {*}[lmap {layer members} $groups {llength $members}
 # Medians by layer of the nets' resistance, capacitance and length at global
 # route and drawn, and the extracted capacitance and resistance per micron of
 # nets that lie nine tenths or more on one layer and are 10 um long or more
-set report [open [file join $::env(OUT_DIR) rc.txt] w]
+set report [open [file join $::env(OUT_DIR) [expr {$judged ? "rc.txt" : "rc_$::env(REFERENCE).txt"}]] w]
 proc say {text} {
   puts $text
   puts $::report $text
 }
-say "rc correlation $level: $compared nets compared, $elsewhere of them mainly on another layer at global route"
+say "rc correlation $level[expr {$judged ? "" : ", $::env(REFERENCE) for reference"}]: $compared nets compared,\
+  $elsewhere of them mainly on another layer at global route"
 say "left out: [dict get $left_out pins] with other pins, [dict get $left_out unrouted] without wire, [dict get $left_out missing] missing from a file"
 say [format "%-5s %6s %9s %9s %7s %9s %9s %7s %8s %8s %9s %9s" \
   layer nets C_est_fF C_ext_fF C_pct R_est_ohm R_ext_ohm R_pct L_grt_um L_drt_um C_fF/um R_ohm/um]
@@ -269,6 +278,9 @@ foreach layer $layers {
 }
 close $report
 
+if {!$judged} {
+  exit
+}
 if {[llength $faults] > 0} {
   fail [join $faults "; "]
 }

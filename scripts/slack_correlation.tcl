@@ -4,12 +4,14 @@ set step $::env(SLACK_STEP)
 set out $::env(OUT_DIR)
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-# Slack of every endpoint on the global routes, in the modes of the flow's
-# route stage: setup at ss and hold at ff of the functional mode, in ps
+# Slack of every endpoint on the global routes, with the modes and the
+# extraction rules of the flow's route stage: setup at ss and hold at ff of
+# the functional mode, in ps
 if {$step eq "estimate"} {
   source [file join $root flow load.tcl]
   source [file join $flow_dir modes.tcl]
   read_modes
+  set_extraction_rules_file $::rcx_rules
   estimate_parasitics -global_routing
 
   set stream [open [file join $out global_slack.tsv] w]
