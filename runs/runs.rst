@@ -198,3 +198,14 @@ sign-off command writes with ``--record``.
      - not read
      - not read
      - Flat timing and clock arrival over both levels
+   * - correlation
+     - 676d743
+     - both
+     - global-route estimates against OpenRCX and signed-off slack, FAIL (RC over 8% on M2 and M3, largest setup difference 47.5 and 43.2 ps)
+     - +31.2, +27.9 signed off
+     - 0
+     - +7.9, +11.0 signed off
+     - not read
+     - not read
+     - not read
+     - Correlation of the global-route estimates with extraction and sign-off
