@@ -30,7 +30,8 @@ $(CORRELATION_DIR)/$(1)/layout.stamp: correlation-layout
 
 # Estimates on the global routes
 $(CORRELATION_DIR)/$(1)/estimate_ss.spef $(CORRELATION_DIR)/$(1)/layer_rc_ss.spef $(CORRELATION_DIR)/$(1)/global_lengths.txt &: \
-		$(CORRELATION_DIR)/$(1)/layout.stamp scripts/rc_correlation.tcl flow/load.tcl flow/$(1)/settings.tcl
+		$(CORRELATION_DIR)/$(1)/layout.stamp scripts/rc_correlation.tcl flow/load.tcl flow/modes.tcl flow/$(1)/settings.tcl \
+		$$(FLOW_SDC.$(1))
 	$$(call correlation_env,$(1)) $$(flow_env.$(1)) DATABASE=$(BUILD)/$(1)/5_1_grt.odb RC_STEP=estimate \
 		$$(PNR) -exit scripts/rc_correlation.tcl > $(CORRELATION_DIR)/$(1)/estimate.log 2>&1
 

@@ -10,6 +10,8 @@ set root [file dirname [file dirname [file normalize [info script]]]]
 # replaces the rules.
 if {$step eq "estimate"} {
   source [file join $root flow load.tcl]
+  source [file join $flow_dir modes.tcl]
+  read_modes
   estimate_parasitics -global_routing -spef_file [file join $out layer_rc.spef]
 
   if {[info exists ::env(RC_FILE)]} {
