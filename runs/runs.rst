@@ -199,9 +199,9 @@ sign-off command writes with ``--record``.
      - not read
      - Flat timing and clock arrival over both levels
    * - correlation
-     - 676d743
+     - 8b4de5d
      - both
-     - global-route estimates against OpenRCX and signed-off slack, FAIL (RC over 8% on M2 and M3, largest setup difference 47.5 and 43.2 ps)
+     - global-route estimates against OpenRCX and signed-off slack, FAIL with RC up to 29% high on M2 and M3 and largest setup differences of 47.5 and 43.2 ps
      - +31.2, +27.9 signed off
      - 0
      - +7.9, +11.0 signed off
