@@ -63,9 +63,6 @@ proc read_lines {file} {
 set global(setup) {}
 set global(hold) {}
 foreach line [read_lines $::env(GLOBAL_SLACK)] {
-  if {[string match #* $line]} {
-    continue
-  }
   set fields [split $line \t]
   if {[llength $fields] != 3 || [lindex $fields 0] ni {setup hold} || ![string is double -strict [lindex $fields 2]]} {
     fail "unread line in $::env(GLOBAL_SLACK): $line"
@@ -107,10 +104,7 @@ proc signed_off {file side} {
 proc correlate {check signed global count} {
   set rows {}
   set unmatched {}
-  foreach {pin slack} [lsort -stride 2 -index 1 -real $signed] {
-    if {[llength $rows] == $count} {
-      break
-    }
+  foreach {pin slack} [lrange [lsort -stride 2 -index 1 -real $signed] 0 [expr {2 * $count - 1}]] {
     if {![dict exists $global $pin]} {
       lappend unmatched $pin
       continue
