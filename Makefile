@@ -47,7 +47,7 @@ include scripts/measure.mk
 
 CI_DIR := $(BUILD)/ci
 comma := ,
-CI_STEPS := bench-tile_column bench-line_store bench-four-state flow equivalence early-tile_column early-line_store
+CI_STEPS := bench-tile_column bench-line_store bench-four-state reset flow equivalence early-tile_column early-line_store
 
 ci_step = { $(2) ; } > $(CI_DIR)/$(1).log 2>&1 && echo "pass $(1)" > $(CI_DIR)/$(1).status \
 	|| { echo "FAIL $(1): see $(CI_DIR)/$(1).log" > $(CI_DIR)/$(1).status; tail -n 30 $(CI_DIR)/$(1).log; }
@@ -75,6 +75,10 @@ ci-step-bench-tile_column ci-step-bench-line_store: ci-step-bench-%:
 ci-step-bench-four-state:
 	@$(call ci_step,bench-four-state,$(MAKE) --no-print-directory -k bench-four-state)
 
+# No control output is unknown after reset, and the check fails on a bad copy
+ci-step-reset:
+	@$(call ci_step,reset,$(MAKE) --no-print-directory reset-check reset-check-test)
+
 # tile_column through placement, the floorplan check and its own test
 ci-step-flow:
 	@$(call ci_step,flow,$(MAKE) --no-print-directory ci-flow)
@@ -101,12 +105,36 @@ SIGNOFF_DIR := $(BUILD)/signoff
 .PHONY: gds signoff
 gds: tile_column-gds line_store-gds
 
-signoff: gds
+# Own checks of what the command leaves out, over both levels
+OWN_CHECKS := scan-shift reset-check reset-check-netlist flat-timing clock-arrival correlation measure
+
+signoff: gds power-sources-check
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$$level || status=1; \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_DIR)/$${level}_full || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# The top is fed at the bump points that its grid stage writes. The sign-off
+# configuration includes a committed copy, which must equal the layout's.
+
+POWER_SOURCES := signoff/line_store.sources.toml
+power_sources_text = { echo "\# Generated from the grid stage of line_store (flow/line_store/grid.tcl) by make power-sources"; \
+	cat $(BUILD)/line_store/power_sources.toml; }
+
+$(BUILD)/line_store/power_sources.toml: $(BUILD)/line_store/2_grid.odb
+	test -s $@
+
+.PHONY: power-sources power-sources-check
+power-sources: $(BUILD)/line_store/power_sources.toml
+	$(power_sources_text) > $(POWER_SOURCES)
+
+power-sources-check: $(BUILD)/line_store/power_sources.toml
+	@$(power_sources_text) | cmp -s - $(POWER_SOURCES) \
+		|| { echo "FAIL $(POWER_SOURCES) differs from the feed points of the layout: run make power-sources"; exit 1; }
 
 # Hand-off views of each level: GDS, LEF, Liberty at three corners, netlist,
 # parasitics and constraints

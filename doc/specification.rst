@@ -292,8 +292,9 @@ Power
 
 Partitions use M1 and M2 rails with M5 and M6 straps and have their supply
 pins on M6. The top adds M7 straps, and M8 and M9 for power only, fed at
-points on M9 that model the chip's bump grid, one point per rail every 40 um
-in both directions. Of the 3% static drop, 1.5% is the top's (M9 to the
+points on M9 that model the chip's bump grid, one bump per rail every 40 um
+in both directions. M8 and M9 straps come in pairs, and each bump feeds both
+M9 straps of its pair over the 16 um that its pad covers. Of the 3% static drop, 1.5% is the top's (M9 to the
 partition pins) and 1.5% each partition's, because the drops add. A
 partition's macros draw 8 x 2.5 + 2 x 1.5 + 1.0 = 24 mW and the top's
 3 x (4.0 + 2.5) = 19.5 mW.

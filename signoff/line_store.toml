@@ -1,5 +1,5 @@
 # line_store: the top, with four copies of the hardened tile_column
-include = "signoff/line_store.limits.toml"
+include = ["signoff/line_store.limits.toml", "signoff/line_store.sources.toml"]
 design = "designs/line_store.json"
 
 [files]

@@ -36,6 +36,7 @@ set pin_spans {
 # Power: the top's own straps on M7 to M9, fed on M9 as from bumps
 set supply_pin_layer M9
 set feed_pitch 40
+set bump_pad 16
 
 # Scan: chains 0 to 127 run inside the columns
 set scan_chains {clk {128 142} pclk {143 143}}
