@@ -105,7 +105,9 @@ proc flop_output {inst} {
   return NULL
 }
 
-# Sources of a pin's fan-in cone: flops and ports, through at most a few gates
+# Sources of a pin's fan-in cone: flops and ports, through at most a few
+# gates. Buffers and inverters count as no gate, because repair strings them
+# along the long wires of a crossing.
 proc cone_sources {iterm depth} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -124,10 +126,17 @@ proc cone_sources {iterm depth} {
     set inst [$driver getInst]
     if {[is_flop $inst]} {
       lappend sources [list flop $inst]
-    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+    } elseif {![[$inst getMaster] isBlock]} {
+      set inputs {}
       foreach input [$inst getITerms] {
         if {[$input isInputSignal]} {
-          lappend sources {*}[cone_sources $input [expr {$depth - 1}]]
+          lappend inputs $input
+        }
+      }
+      set next [expr {[llength $inputs] == 1 ? $depth : $depth - 1}]
+      if {$next >= 0} {
+        foreach input $inputs {
+          lappend sources {*}[cone_sources $input $next]
         }
       }
     }
