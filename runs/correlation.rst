@@ -244,6 +244,46 @@ The RC limit is missed mainly through the length of short nets at global
 route, which no layer value can correct. Scaling the RC file would only
 matter for placement and the clock tree.
 
+Figures on the signed-off layouts
+---------------------------------
+
+``make correlation`` ran again at 224da1e on the layouts that were signed
+off: ``tile_column`` is unchanged, and ``line_store`` is ls-10, compared with
+its whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``line_store`` layer
+     - C estimate minus extraction
+     - R estimate minus extraction
+   * - M2
+     - +30.5%
+     - +8.2%
+   * - M3
+     - +14.1%
+     - +3.7%
+   * - M4
+     - +9.8%
+     - +11.4%
+   * - M5
+     - +11.2%
+     - +22.7%
+   * - M6
+     - +0.3%
+     - +6.2%
+   * - M7
+     - -10.8%
+     - +27.5%
+
+On ls-10 the setup slack at global route is optimistic on all 200 worst
+endpoints: a median of 14.4 ps and at most 46.6 ps, against 30 ps. Hold
+differs by 0.7 ps at the median and 7.4 ps at most. Unlike ls-8, the top's
+10 ps setup margin at global route is below the median optimism, so the
+next layout of the top should repair with 15 ps, the median rounded up.
+The partition's figures are those above. The flow files are unchanged, since
+a new margin lays out both levels again.
+
 Tests
 -----
 

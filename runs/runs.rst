@@ -209,3 +209,47 @@ sign-off command writes with ``--record``.
      - not read
      - not read
      - Correlation of the global-route estimates with extraction and sign-off
+   * - route-4, recorded sign-off
+     - c13e622
+     - ``tile_column``
+     - SIGNOFF PASS on the RTL of 134e102, 27 checks
+     - +31.2
+     - 0
+     - +7.9
+     - 0 (432 edges over the adjusted capacity)
+     - 0
+     - 6,401 (59.4%)
+     - line_store: first whole sign-off
+   * - ls-6, whole sign-off
+     - aaa8491
+     - ``line_store``
+     - routed, GDS, FAIL on gatesim, structure, ir, drc, lvs, record
+     - +32.9
+     - 0
+     - +10.0
+     - 0
+     - 91,769 V6 and 29,000 M4 markers
+     - not read
+     - line_store: first whole sign-off
+   * - ls-9, whole sign-off
+     - 37e1a7e
+     - ``line_store``
+     - routed, GDS, FAIL on crossings, stopped by hand
+     - +15.0 (flow)
+     - 0
+     - +9.2 (flow)
+     - 0
+     - not run
+     - not read
+     - line_store: first whole sign-off
+   * - ls-10, recorded sign-off
+     - 224da1e
+     - ``line_store``
+     - SIGNOFF PASS, 29 checks
+     - +36.1
+     - 0
+     - +10.5
+     - 0 (2,554 edges over the adjusted capacity)
+     - 0
+     - 3,429 own (80.6% of the top's rows)
+     - line_store: first whole sign-off

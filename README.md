@@ -19,35 +19,43 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 Figures come from the runs named in the last column, recorded in `runs/`.
 Timing is setup at SS and hold at FF, with 5% derate and 28 ps uncertainty.
+The layouts are those of commit 224da1e: `tile_column` route-4 (flow of
+c7b47b6) and `line_store` ls-10.
 
 | item | target | measured | run |
 |---|---|---|---|
-| cells per partition | about 24,000 (bar 48,000) | 28,884 synthesized at queue depth 2, 41,409 placed with the clock tree, hold and port buffers | queue depth (9aba725), recorded sign-off |
-| top's own cells | about 14,000 (bar 28,000) | 11,162 synthesized | queue depth |
+| `tile_column` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run, recorded at c13e622 |
+| `line_store` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | whole run, recorded at 224da1e |
+| cells per partition | about 24,000 (bar 48,000) | 28,873 synthesized at queue depth 2, 42,585 placed with the clock tree, hold and port buffers | `tile_column` whole run |
+| top's own cells | about 14,000 (bar 28,000) | 11,142 synthesized, 27,091 placed | `line_store` whole run |
+| cells over both levels | about 110,000 placed | 197,431 placed (4 x 42,585 + 27,091) with clock trees, hold and port buffers; 126,280 logic cells synthesized | whole runs |
 | SRAM macros | 50 | 50 (11 per partition, 6 in the top) | synthesis |
-| write queue depth | 2 to 6, nearest 24,000 cells | 2 | queue depth |
-| partition utilization | 53% | 59.1% | recorded sign-off (7046d05) |
 | one CTU's 32 groups on an uncontended port | 32 cycles | 32 | testbench workload run |
-| `tile_column` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | recorded sign-off (7046d05) |
-| `tile_column` setup at SS, `func` | WNS >= 0 at sign-off | +39.4 ps routed and extracted | same |
-| `tile_column` hold at FF, both modes | >= 0 | +5.5 ps | same |
-| `tile_column` port registers from the mean clock arrival | 30 ps (sign-off bar 47.2 ps) | 17.0 ps (skew 28.4 ps) | same |
-| `tile_column` DRC, LVS | clean | 0 markers, LVS passes | same |
-| `tile_column` static IR drop | 1.5% | 0.41% | same |
-| `tile_column` coverage | 90% of lines and branches | 100% and 100% | same |
-| `tile_column` SLVT share | 35% | 2.1% placed | place-2 at depth 2 |
-| `line_store` setup at SS, placed | WNS >= -47 ps | +94.2 ps (abstract of the depth-4 partition) | line_store place-2 |
-| `line_store` routed, setup at SS and hold at FF | >= 0 | -5.0 ps on 2 of 14,502 endpoints (TNS -8.3 ps) and +10.4 ps in the sign-off's timing group; 0 router markers | ls-5 (eb7eee1) |
-| `line_store` static IR drop | 1.5% | 0.58% | same |
-| testbench mutants | 26 of 30, 14 of 20 in control | `tile_column` 30 and 18, `line_store` 28 and 18 | sign-off mutant check |
+| setup at SS, `func` | WNS >= 0 | `tile_column` +31.2 ps, `line_store` +36.1 ps, flat over both levels +18.0 ps | whole runs; flat timing |
+| hold at FF, both modes | >= 0 | `tile_column` +7.9 ps, `line_store` +10.5 ps, flat +9.2 ps | same |
+| global-route overflow | none | none against the layers' capacity; 432 (`tile_column`) and 2,554 (`line_store`) gcell edges over the capacity that the layer adjustments leave | route logs |
+| DRC, LVS | clean | 0 markers on the windows that the deck ran (77 of 384 and 412 of 2,057), LVS passes | whole runs |
+| static IR drop | 1.5% a level | `tile_column` 0.38%, `line_store` 1.14% at the bump pads with the partitions' power | whole runs |
+| `clk` port registers from the mean arrival | 30 ps | 29.3 ps over both levels (sign-off: 16.0 and 31.1 ps against 47.2 ps) | clock arrival; whole runs |
+| top's registers against each partition's, mean `clk` arrival | 20 ps | -17.2 to +2.7 ps at SS | clock arrival |
+| partition utilization | 53% | 59.4% (open) | measurements |
+| channels | at most 12 um | 8.06 um at most between partitions and edge stores, 6.05 um north and south | measurements |
+| SLVT share | at most 35% | 1.5% of the top's cells, 0.2% of the partition's | measurements |
+| scan chains | at most 500 flops | 176 chains of 294 to 452 flops, all shift | scan shift |
+| coverage | 90% of lines and branches | 100% and 100% (`tile_column`), 99.9% and 99.7% (`line_store`) | whole runs |
+| testbench mutants | 26 of 30, 14 of 20 in control | `tile_column` 30 and 18, `line_store` 28 and 18 | whole runs |
+| power | none set | `tile_column` 66.6 mW, `line_store` 308.4 mW with the partitions, at TT | whole runs |
 
 ## Status
 
-The partition `tile_column` is signed off: its whole sign-off run gave
-SIGNOFF PASS on commit 7046d05 (`runs/tile_column_signoff_2.rst`). The top
-`line_store` is not signed off yet, so the design as a whole is not. Commit
-c7b47b6 later changed the partition's hold repair on its inputs, for the
-top's sake, and the partition has not been through the sign-off again since.
+Both levels are signed off: each whole run of the sign-off command gave
+SIGNOFF PASS on the layouts of commit 224da1e (`tile_column` recorded at
+c13e622, `line_store` at 224da1e; `runs/line_store_signoff_1.rst`). Own
+checks beside the command cover what it leaves out. Those that miss their
+limits are listed in `signoff/pending` and below.
+
+RTL freeze is declared at commit 134e102. Later RTL changes need a reason
+from a report, a review or a failing test.
 
 Closed:
 
@@ -55,35 +63,52 @@ Closed:
   `doc/`, with the partition port budgets derived from the top's,
 * the Murphi models of the ordering rules (`make model`, both under five
   minutes; see `model/README.rst`),
-* the RTL of both levels at full size with all 50 macros, and the write
-  queue depth set to 2 from the synthesized cell counts,
+* the RTL of both levels at full size with all 50 macros, the write queue
+  depth set to 2 from the synthesized cell counts, and RTL freeze,
 * the testbench with its reference model, 12 runs that pass in Verilator and
-  in the four-state simulator, and the sign-off mutant check on both levels,
-* the constraints of both levels by mode, the generated technology set-up,
-  synthesis, and placement of both levels with placed WNS of +89.4 ps
-  (`tile_column`) and +94.2 ps (`line_store`),
-* CI (`make ci`): the sign-off checks of lock, design description, testbench
-  and mutants on both levels, the testbench in the four-state simulator, the
-  `tile_column` flow through placement with its stage checks, the floorplan
-  check and its test on bad layouts, the equivalence proof of the placed
-  netlist against the RTL, and the early sign-off of both levels,
-* `tile_column` routed to GDS with its LEF and per-corner Liberty, and
-  signed off.
+  in the four-state simulator,
+* both levels laid out to GDS: scan chains stitched by location after global
+  placement, clock trees with the macros on the register tree and the top's
+  registers balanced to the partitions, routing with no router marker,
+  fill, the GDS merged with KLayout, and the partition's LEF and per-corner
+  Liberty, each view written in a session of its own,
+* the power grid of the top fed at bump pads every 40 um on pairs of M9
+  straps,
+* the whole sign-off of both levels,
+* own checks over both levels, each seen to fail on bad inputs: the scan
+  shift through all 176 chains (`runs/scan_shift.rst`), the four-state
+  reset check of every control output on the RTL and the routed netlists
+  (`runs/reset_four_state.rst`), flat timing of the top with the four
+  partition copies in gates and the clock arrival over both levels
+  (`runs/flat_timing.rst`), the utilization, channels, SLVT share and IR drop
+  split (`runs/measurements.rst`), the outlines at 53% (`runs/outlines.rst`)
+  and the correlation figures (`runs/correlation.rst`),
+* CI (`make ci`), with coverage since RTL freeze.
 
 Open:
 
-* `line_store` has been routed to GDS with no router marker (commit
-  eb7eee1). The sign-off's timing and layout groups pass but for two
-  partition inputs that miss setup by 5 ps. DRC, LVS and the function
-  checks of the top have not been run, nor the whole sign-off.
-* Partition utilization is 59%, above the plan's 53%, because the partition
-  has about 4,900 cells more than the size aim of 24,000 even at the
-  smallest queue depth. The die width is fixed, so the core stays at
-  236 x 152 um (see `runs/tile_column_placement.rst`).
-* The scan shift simulation through every chain, the four-state check that
-  no control output is unknown after reset, flat timing across the
-  hierarchy, the RC and slack correlation figures and coverage in CI are not
-  done yet, and RTL freeze is not declared.
+* The partition's utilization is 59.4% against the plan's 53%, since the
+  partition holds about 4,900 cells more than the size aim of 24,000 even at
+  the smallest queue depth. At 53% the same cells need a 265 x 152 um
+  partition and a 1,326 x 164 um top (`runs/outlines.rst`). No layout has
+  been made at that size.
+* The global-route estimates miss their correlation limits on both levels
+  (`runs/correlation.rst`). Wire capacitance on M2 and M3 reads up to 30%
+  high, since global routing counts a whole gcell for each short wire. The
+  largest setup difference over the 200 worst endpoints is 47.5 ps
+  (`tile_column`) and 46.6 ps (`line_store`) against 30 ps. At the top the
+  global-route slack is optimistic on all 200, with a median of 14.4 ps
+  against the 10 ps setup margin of the repair. The margins that these
+  figures give are not in the flow yet, because changing them lays out both
+  levels again.
+* The design has 197,431 placed cells against the plan's 110,000 or so,
+  since each partition is above its size aim and the clock trees, hold and
+  port buffers add about 47% to the synthesized cells.
+* The sign-off DRC deck ran on the windows it drew, 20% of each die; other
+  windows were not checked.
+* Six mutants survive, two in the control draw of `tile_column` and two in
+  each draw of `line_store`, with no test yet that shows them at the ports
+  (`runs/line_store_signoff_1.rst`). The bars are met.
 
 Each figure in the table names its run; the records in `runs/` give the
 commit of each.
@@ -97,11 +122,21 @@ equivalence tools listed in `tools/README.rst`. Build results go to `build/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design description, testbench and mutants on both levels, `tile_column` through placement with its checks, equivalence of the placed netlist, and early sign-off of both levels |
+| `make ci` | the test command: sign-off of lock, design description, testbench, coverage and mutants on both levels, the testbench in the four-state simulator, the reset check and its test, `tile_column` through placement with its checks, equivalence of the placed netlist, and early sign-off of both levels |
 | `make bench` | the testbench runs in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | the Murphi models of the ordering rules (needs Debian's `rumur`) |
 | `make synth` | synthesis of both levels |
 | `make tile_column-place`, `make line_store-place` | layout through detailed placement |
 | `make tile_column-check`, `make line_store-check` | the floorplan and scan check of a placed level |
+| `make gds` | both levels to GDS |
+| `make signoff` | both levels to GDS, the whole sign-off of each (`build/signoff/LEVEL_full`), then the own checks below |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, parasitics and constraints of each level in `build/handoff` |
+| `make scan-shift`, `make reset-check`, `make reset-check-netlist` | scan shift through every chain, and the four-state reset check on the RTL and the routed netlists |
+| `make flat-timing`, `make clock-arrival` | flat timing of the top with the partitions in gates, and the clock arrival over both levels |
+| `make correlation`, `make measure` | the correlation figures, and the utilization, channels, SLVT share and IR drop split |
+| `make power-sources` | copies the top's bump feed points from its grid stage into the sign-off configuration |
+
+Each own check has a test on bad inputs (`make scan-shift-test`,
+`reset-check-test`, `flat-timing-test`, `correlation-test`, `measure-test`).
 
 `.ci/run` installs what CI needs and calls `make ci`.
