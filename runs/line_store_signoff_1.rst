@@ -167,9 +167,12 @@ c13e622), which the top's ``levels`` check reads. Lines from the report::
      - 30 of 30 / 18 of 20
      - 28 of 30 / 18 of 20
 
-The one line and branch that the top's testbench misses is the default arm
+The one line and branch that the top's testbench missed is the default arm
 of the counter block's read decoder (``apb_registers.sv`` line 196), which a
-read of 0x10C + 0x10n reaches. No run makes that read yet.
+read of 0x10C + 0x10n reaches. The ``apb`` run now reads 0x10C and expects 0
+with ``apb_pslverr``, as the register table gives for an undecoded address.
+``signoff run signoff/line_store.toml --only design,bench,coverage`` then
+gave 773 of 773 lines and 330 of 330 branches.
 
 Own checks on the signed-off layouts
 ------------------------------------

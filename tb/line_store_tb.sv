@@ -2079,6 +2079,9 @@ module line_store_tb;
     apb_read(12'h014, value, 1);
     if (value != 0)
       fail($sformatf("undecoded address 014 reads %08h", value));
+    apb_read(12'h10C, value, 1);
+    if (value != 0)
+      fail($sformatf("undecoded address 10C reads %08h", value));
     apb_read(12'h140, value, 1);
     apb_read(12'hFFC, value, 1);
     apb_write(ID_ADDRESS, 32'h1234_5678);

@@ -42,7 +42,7 @@ c7b47b6) and `line_store` ls-10.
 | channels | at most 12 um | 8.06 um at most between partitions and edge stores, 6.05 um north and south | measurements |
 | SLVT share | at most 35% | 1.5% of the top's cells, 0.2% of the partition's | measurements |
 | scan chains | at most 500 flops | 176 chains of 294 to 452 flops, all shift | scan shift |
-| coverage | 90% of lines and branches | 100% and 100% (`tile_column`), 99.9% and 99.7% (`line_store`) | whole runs |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_column` whole run; `line_store` coverage check after 3e45da9 |
 | testbench mutants | 26 of 30, 14 of 20 in control | `tile_column` 30 and 18, `line_store` 28 and 18 | whole runs |
 | power | none set | `tile_column` 66.6 mW, `line_store` 308.4 mW with the partitions, at TT | whole runs |
 
