@@ -18,7 +18,10 @@ set macro_orientations {R0 MY}
 
 # Placement
 set place_density 0.6
-set setup_margin 10
+
+# Repair keeps 15 ps of setup in hand at every stage. On the 200 worst
+# endpoints global route read 14.4 ps more slack than sign-off at the median.
+set setup_margin 15
 
 # Pins
 set pin_sides {
