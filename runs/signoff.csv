@@ -3,19 +3,19 @@ line_store,bench_all_busy_groups_per_cycle_x1000,2006
 line_store,bench_ctu_port_cycles,32
 line_store,bench_cycles,5685
 line_store,bench_edge_groups_per_cycle_x1000,426
-line_store,cell_area_um2,3428.85
+line_store,cell_area_um2,3516.35
 line_store,core_area_um2,198303
 line_store,die_area_um2,198440
 line_store,excepted_endpoints,11394
 line_store,exceptions,7
-line_store,hold_slack_ns,0.010519
+line_store,hold_slack_ns,0.012067
 line_store,max_delays_ns,10.943
 line_store,period_ns,0.943
-line_store,power_mw,308.388
-line_store,setup_slack_ns,0.036133
+line_store,power_mw,308.363
+line_store,setup_slack_ns,0.019557
 line_store,synth_cells,11142
 line_store,timed_endpoints,39219
-line_store,wire_length_um,449612
+line_store,wire_length_um,451174
 tile_column,bench_all_busy_groups_per_cycle_x1000,2006
 tile_column,bench_ctu_port_cycles,32
 tile_column,bench_cycles,5685
