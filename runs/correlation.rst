@@ -247,9 +247,9 @@ matter for placement and the clock tree.
 Figures on the signed-off layouts
 ---------------------------------
 
-``make correlation`` ran again at 224da1e on the layouts that were signed
-off: ``tile_column`` is unchanged, and ``line_store`` is ls-10, compared with
-its whole run.
+``make correlation`` ran again at 224da1e on the layouts of the first whole
+sign-off: ``tile_column`` is unchanged, and ``line_store`` is ls-10, compared
+with its whole run.
 
 .. list-table::
    :header-rows: 1
@@ -281,8 +281,17 @@ endpoints: a median of 14.4 ps and at most 46.6 ps, against 30 ps. Hold
 differs by 0.7 ps at the median and 7.4 ps at most. Unlike ls-8, the top's
 10 ps setup margin at global route is below the median optimism, so the
 next layout of the top should repair with 15 ps, the median rounded up.
-The partition's figures are those above. The flow files are unchanged, since
-a new margin lays out both levels again.
+
+The partition's figures are those above.
+
+The top's setup margin was then raised to 15 ps (79039ae), and the
+signed-off layout ls-11 gave these figures at 7a73b78: capacitance +26.9%
+on M2, +13.8% on M3, +8.1% on M4, +11.3% on M5, +0.5% on M6 and -11.2% on
+M7, resistance +7.5%, +1.1%, +6.8%, +22.7%, +4.4% and +22.6%. Setup at
+global route reads 9.3 ps more than sign-off at the median, within the new
+margin, and 43.1 ps at most (FAIL against 30 ps). Hold differs by 0.5 ps at
+the median and 5.4 ps at most. The partition keeps 10 ps, since its global
+route is pessimistic at the median.
 
 Tests
 -----

@@ -1,8 +1,8 @@
 line_store: first whole sign-off
 ================================
 
-The top was taken to its first whole sign-off run in five more layouts
-(ls-6 to ls-10), each on the abstract and per-corner views of the routed
+The top was taken to its first whole sign-off run in six more layouts
+(ls-6 to ls-11), each on the abstract and per-corner views of the routed
 partition. The whole runs on ls-6 and ls-9 each failed on items that the
 layout or the configuration caused, and each fix went into the next layout.
 ``tile_column`` kept its layout of the input hold margin (route-4, flow of
@@ -54,6 +54,13 @@ c7b47b6) throughout and was signed off again on the RTL of 134e102.
      - +10.8
      - Scan stitching looks through buffers and inverters for the first
        stages of synchronizers.
+   * - ls-11
+     - floorplan
+     - 0
+     - +25.7
+     - +11.7
+     - Setup margin of 15 ps in the top's repairs, from the correlation of
+       ls-10. Signed off.
 
 Failures of the whole run on ls-6
 ---------------------------------
@@ -232,7 +239,8 @@ Not checked and weaknesses
 --------------------------
 
 * The DRC deck runs on the windows that the command draws, about a fifth of
-  each die. Other seeds were not run.
+  each die. ``tile_column`` was also checked with seeds 2 to 5; the top was
+  not.
 * A run of the IR drop check alone (``--only ir``) while the partition's own
   whole run was being written counted each partition at 0 mW, with no note
   saying so. The whole run above read the partition's 66.63 mW.
@@ -240,3 +248,59 @@ Not checked and weaknesses
   stitch, whose result for one clock and no asynchronous input is unchanged.
 * The synthesis warns (FLOW-061) that the assertion enables have start
   values. Only assertions read them, and no cell is built for them.
+
+Whole run on ls-11
+------------------
+
+The correlation figures of ls-10 showed the top's global route optimistic
+by 14.4 ps at the median of its 200 worst endpoints, against the 10 ps setup
+margin of its repairs. ls-11 repairs with 15 ps at every stage and was laid
+out from the floorplan (79039ae). Its whole run with ``--record`` gave
+SIGNOFF PASS with 29 checks passed (recorded at 7a73b78), and it is the
+signed-off layout. The figures that differ from ls-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ls-10
+     - ls-11
+   * - setup WNS at SS, sign-off (ps)
+     - +36.1
+     - +19.6
+   * - hold at FF, sign-off (ps)
+     - +10.5
+     - +12.1
+   * - setup at global route / final, flow (ps)
+     - +23.2 / +15.5
+     - +33.6 / +25.7
+   * - global-route slack minus signed-off, median / largest (ps)
+     - +14.4 / 46.6
+     - +9.3 / 43.1
+   * - placed cells of the top, SLVT share
+     - 27,091, 1.5%
+     - 28,385, 8.1%
+   * - gcell edges over the adjusted capacity
+     - 2,554
+     - 2,726
+   * - flat setup / hold over both levels (ps)
+     - +18.0 / +9.2
+     - +22.7 / +9.2
+   * - farthest port register from the mean ``clk`` arrival over both levels, SS
+     - 29.3 ps
+     - 31.8 ps (FAIL, limit 30 ps)
+
+The worst signed-off setup path is ``pipe2_pred_req_group[8]`` into
+``u_column2`` in both layouts. In ls-11 the trunk reaches ``u_column2``'s
+clock pin at 291 ps at SS against 265 to 275 ps for the other partitions,
+which takes that input's budget down and puts one of ``u_column2``'s port
+registers 31.8 ps from the mean over both levels. Within its own level every
+port register stays within 18.0 ps of the mean (sign-off's port skew), and
+the top's mean lies within 20 ps of each partition's (-9.3 to +17.3 ps).
+IR drop (1.10% and 1.14%), coverage (100% and 100%), mutants (28 of 30, 18
+of 20), power (308.4 mW) and the own checks of scan shift, reset and
+measurements gave the figures of ls-10.
+
+``tile_column``'s DRC was also run with seeds 2 to 5 (``signoff run
+signoff/tile_column.toml --only drc --seed N``), four more draws of 77 of
+its 384 windows, with no marker.

@@ -253,3 +253,14 @@ sign-off command writes with ``--record``.
      - 0
      - 3,429 own (80.6% of the top's rows)
      - line_store: first whole sign-off
+   * - ls-11, recorded sign-off
+     - 7a73b78
+     - ``line_store``
+     - SIGNOFF PASS, 29 checks, setup margin 15 ps
+     - +19.6
+     - 0
+     - +12.1
+     - 0 (2,726 edges over the adjusted capacity)
+     - 0
+     - 3,516 own (80.6% of the top's rows)
+     - line_store: first whole sign-off

@@ -19,38 +19,38 @@ The specification is in `doc/specification.rst`, the ports and registers in
 
 Figures come from the runs named in the last column, recorded in `runs/`.
 Timing is setup at SS and hold at FF, with 5% derate and 28 ps uncertainty.
-The layouts are those of commit 224da1e: `tile_column` route-4 (flow of
-c7b47b6) and `line_store` ls-10.
+The layouts are those of commit 7a73b78: `tile_column` route-4 (flow of
+c7b47b6) and `line_store` ls-11.
 
 | item | target | measured | run |
 |---|---|---|---|
 | `tile_column` sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | whole run, recorded at c13e622 |
-| `line_store` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | whole run, recorded at 224da1e |
+| `line_store` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | whole run, recorded at 7a73b78 |
 | cells per partition | about 24,000 (bar 48,000) | 28,873 synthesized at queue depth 2, 42,585 placed with the clock tree, hold and port buffers | `tile_column` whole run |
-| top's own cells | about 14,000 (bar 28,000) | 11,142 synthesized, 27,091 placed | `line_store` whole run |
-| cells over both levels | about 110,000 placed | 197,431 placed (4 x 42,585 + 27,091) with clock trees, hold and port buffers; 126,280 logic cells synthesized | whole runs |
+| top's own cells | about 14,000 (bar 28,000) | 11,142 synthesized, 28,385 placed | `line_store` whole run |
+| cells over both levels | about 110,000 placed | 198,725 placed (4 x 42,585 + 28,385) with clock trees, hold and port buffers; 126,280 logic cells synthesized | whole runs |
 | SRAM macros | 50 | 50 (11 per partition, 6 in the top) | synthesis |
 | one CTU's 32 groups on an uncontended port | 32 cycles | 32 | testbench workload run |
-| setup at SS, `func` | WNS >= 0 | `tile_column` +31.2 ps, `line_store` +36.1 ps, flat over both levels +18.0 ps | whole runs; flat timing |
-| hold at FF, both modes | >= 0 | `tile_column` +7.9 ps, `line_store` +10.5 ps, flat +9.2 ps | same |
-| global-route overflow | none | none against the layers' capacity; 432 (`tile_column`) and 2,554 (`line_store`) gcell edges over the capacity that the layer adjustments leave | route logs |
-| DRC, LVS | clean | 0 markers on the windows that the deck ran (77 of 384 and 412 of 2,057), LVS passes | whole runs |
+| setup at SS, `func` | WNS >= 0 | `tile_column` +31.2 ps, `line_store` +19.6 ps, flat over both levels +22.7 ps | whole runs; flat timing |
+| hold at FF, both modes | >= 0 | `tile_column` +7.9 ps, `line_store` +12.1 ps, flat +9.2 ps | same |
+| global-route overflow | none | none against the layers' capacity; 432 (`tile_column`) and 2,726 (`line_store`) gcell edges over the capacity that the layer adjustments leave | route logs |
+| DRC, LVS | clean | 0 markers on the windows that the deck ran (77 of 384 in each of five draws, and 412 of 2,057), LVS passes | whole runs; `tile_column` drc with seeds 2 to 5 |
 | static IR drop | 1.5% a level | `tile_column` 0.38%, `line_store` 1.14% at the bump pads with the partitions' power | whole runs |
-| `clk` port registers from the mean arrival | 30 ps | 29.3 ps over both levels (sign-off: 16.0 and 31.1 ps against 47.2 ps) | clock arrival; whole runs |
-| top's registers against each partition's, mean `clk` arrival | 20 ps | -17.2 to +2.7 ps at SS | clock arrival |
+| `clk` port registers from the mean arrival | 30 ps | 16.0 ps in the partition; over both levels 31.8 ps at SS (open) and 18.1 ps at FF (sign-off's port skew: 16.0 and 18.0 ps against 47.2 ps) | clock arrival; whole runs |
+| top's registers against each partition's, mean `clk` arrival | 20 ps | -9.3 to +17.3 ps at SS | clock arrival |
 | partition utilization | 53% | 59.4% (open) | measurements |
 | channels | at most 12 um | 8.06 um at most between partitions and edge stores, 6.05 um north and south | measurements |
-| SLVT share | at most 35% | 1.5% of the top's cells, 0.2% of the partition's | measurements |
+| SLVT share | at most 35% | 8.1% of the top's cells, 0.2% of the partition's | measurements |
 | scan chains | at most 500 flops | 176 chains of 294 to 452 flops, all shift | scan shift |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | `tile_column` whole run; `line_store` coverage check after 3e45da9 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | whole runs |
 | testbench mutants | 26 of 30, 14 of 20 in control | `tile_column` 30 and 18, `line_store` 28 and 18 | whole runs |
 | power | none set | `tile_column` 66.6 mW, `line_store` 308.4 mW with the partitions, at TT | whole runs |
 
 ## Status
 
 Both levels are signed off: each whole run of the sign-off command gave
-SIGNOFF PASS on the layouts of commit 224da1e (`tile_column` recorded at
-c13e622, `line_store` at 224da1e; `runs/line_store_signoff_1.rst`). Own
+SIGNOFF PASS on the layouts of commit 7a73b78 (`tile_column` recorded at
+c13e622, `line_store` at 7a73b78; `runs/line_store_signoff_1.rst`). Own
 checks beside the command cover what it leaves out. Those that miss their
 limits are listed in `signoff/pending` and below.
 
@@ -93,14 +93,17 @@ Open:
   partition and a 1,326 x 164 um top (`runs/outlines.rst`). No layout has
   been made at that size.
 * The global-route estimates miss their correlation limits on both levels
-  (`runs/correlation.rst`). Wire capacitance on M2 and M3 reads up to 30%
+  (`runs/correlation.rst`). Wire capacitance on M2 and M3 reads up to 27%
   high, since global routing counts a whole gcell for each short wire. The
   largest setup difference over the 200 worst endpoints is 47.5 ps
-  (`tile_column`) and 46.6 ps (`line_store`) against 30 ps. At the top the
-  global-route slack is optimistic on all 200, with a median of 14.4 ps
-  against the 10 ps setup margin of the repair. The margins that these
-  figures give are not in the flow yet, because changing them lays out both
-  levels again.
+  (`tile_column`) and 43.1 ps (`line_store`) against 30 ps, with medians of
+  16.9 and 9.3 ps. The top now repairs with a setup margin of 15 ps from
+  these figures; the partition keeps 10 ps, since its global route is
+  pessimistic at the median.
+* Over both levels, one port register of `u_column2` lies 31.8 ps from the
+  mean `clk` arrival at SS (limit 30 ps), because the top's trunk reaches
+  `u_column2` up to 26 ps after the other partitions. Within its own level
+  each port register is at most 18.0 ps from that level's mean.
 * The design has 197,431 placed cells against the plan's 110,000 or so,
   since each partition is above its size aim and the clock trees, hold and
   port buffers add about 47% to the synthesized cells.
