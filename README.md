@@ -104,11 +104,12 @@ Open:
   mean `clk` arrival at SS (limit 30 ps), because the top's trunk reaches
   `u_column2` up to 26 ps after the other partitions. Within its own level
   each port register is at most 18.0 ps from that level's mean.
-* The design has 197,431 placed cells against the plan's 110,000 or so,
+* The design has 198,725 placed cells against the plan's 110,000 or so,
   since each partition is above its size aim and the clock trees, hold and
   port buffers add about 47% to the synthesized cells.
-* The sign-off DRC deck ran on the windows it drew, 20% of each die; other
-  windows were not checked.
+* The sign-off DRC deck runs on the windows it draws, a fifth of each die.
+  `tile_column` was also checked with four more draws (seeds 2 to 5); the
+  other windows of the top were not checked.
 * Six mutants survive, two in the control draw of `tile_column` and two in
   each draw of `line_store`, with no test yet that shows them at the ports
   (`runs/line_store_signoff_1.rst`). The bars are met.
