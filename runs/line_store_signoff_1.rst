@@ -239,8 +239,8 @@ Not checked and weaknesses
 --------------------------
 
 * The DRC deck runs on the windows that the command draws, about a fifth of
-  each die. ``tile_column`` was also checked with seeds 2 to 5; the top was
-  not.
+  each die. ``tile_column`` was also checked with seeds 2 to 5, and the top
+  with seed 2.
 * A run of the IR drop check alone (``--only ir``) while the partition's own
   whole run was being written counted each partition at 0 mW, with no note
   saying so. The whole run above read the partition's 66.63 mW.
@@ -303,4 +303,5 @@ measurements gave the figures of ls-10.
 
 ``tile_column``'s DRC was also run with seeds 2 to 5 (``signoff run
 signoff/tile_column.toml --only drc --seed N``), four more draws of 77 of
-its 384 windows, with no marker.
+its 384 windows, and ``line_store``'s on ls-11 with seed 2, another 412 of
+its 2,057 windows, all with no marker.

@@ -34,7 +34,7 @@ c7b47b6) and `line_store` ls-11.
 | setup at SS, `func` | WNS >= 0 | `tile_column` +31.2 ps, `line_store` +19.6 ps, flat over both levels +22.7 ps | whole runs; flat timing |
 | hold at FF, both modes | >= 0 | `tile_column` +7.9 ps, `line_store` +12.1 ps, flat +9.2 ps | same |
 | global-route overflow | none | none against the layers' capacity; 432 (`tile_column`) and 2,726 (`line_store`) gcell edges over the capacity that the layer adjustments leave | route logs |
-| DRC, LVS | clean | 0 markers on the windows that the deck ran (77 of 384 in each of five draws, and 412 of 2,057), LVS passes | whole runs; `tile_column` drc with seeds 2 to 5 |
+| DRC, LVS | clean | 0 markers on the windows that the deck ran (77 of 384 in each of five draws, and 412 of 2,057 in each of two), LVS passes | whole runs; drc with further seeds |
 | static IR drop | 1.5% a level | `tile_column` 0.38%, `line_store` 1.14% at the bump pads with the partitions' power | whole runs |
 | `clk` port registers from the mean arrival | 30 ps | 16.0 ps in the partition; over both levels 31.8 ps at SS (open) and 18.1 ps at FF (sign-off's port skew: 16.0 and 18.0 ps against 47.2 ps) | clock arrival; whole runs |
 | top's registers against each partition's, mean `clk` arrival | 20 ps | -9.3 to +17.3 ps at SS | clock arrival |
@@ -108,8 +108,9 @@ Open:
   since each partition is above its size aim and the clock trees, hold and
   port buffers add about 47% to the synthesized cells.
 * The sign-off DRC deck runs on the windows it draws, a fifth of each die.
-  `tile_column` was also checked with four more draws (seeds 2 to 5); the
-  other windows of the top were not checked.
+  `tile_column` was also checked with four more draws (seeds 2 to 5) and
+  `line_store` with one (seed 2), all without a marker; other windows were
+  not checked.
 * Six mutants survive, two in the control draw of `tile_column` and two in
   each draw of `line_store`, with no test yet that shows them at the ports
   (`runs/line_store_signoff_1.rst`). The bars are met.
