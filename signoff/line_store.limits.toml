@@ -64,9 +64,11 @@ load_ff = 5
 figure = "bench_ctu_port_cycles"
 max = 32
 
-# Outline at RTL freeze: four 265 x 152 um partitions, three 62 um edge slots,
-# the 24 um west region and channels of 8 to 12 um, at the fixed 164 um height
+# Outline: four partitions, three 62 um edge slots, the 24 um west region and
+# channels of 8 to 12 um at the fixed 164 um height; no longer than at RTL
+# freeze (265 um partitions, 1,326 um) and no shorter than with the planned
+# 236 um partitions (1,202 um)
 [[goal]]
 figure = "die_area_um2"
-min = 214000
+min = 197000
 max = 222100

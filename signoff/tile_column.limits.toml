@@ -30,9 +30,11 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# Outline at RTL freeze: 53% utilization (cells, taps and macros over the
-# core) at the frozen netlist's placed area gives a 265 x 152 um partition
+# Outline: no larger than the one frozen at RTL freeze (265 x 152 um, 53% of
+# the frozen netlist's placed area) and no smaller than the one that the
+# planned 24,000 cells gave (236 x 152 um). Area recovery may shrink it in
+# length only; 53% utilization itself is the project's own measurement.
 [[goal]]
 figure = "die_area_um2"
-min = 39700
+min = 35800
 max = 40900
