@@ -44,6 +44,9 @@ set classes {
   fillers      "fillers"
 }
 set apart {taps decaps fillers}
+set standard_classes [lmap class [dict keys $classes] {
+  expr {$class in [concat macros $apart] ? [continue] : $class}
+}]
 
 # Hold cells by path
 set hold_paths {
@@ -55,6 +58,14 @@ set hold_paths {
   other      "other register paths"
 }
 
+# Registers and clock gates of the synthesized netlist, by master name.
+# scripts/power_classes.py reads this block and the next one, so both must
+# stay plain lists of class and regular expressions.
+set master_names {
+  clock_gates {^ICG}
+  flops       {^(DFF|SDF|DHL|DLL)}
+}
+
 # Names that the repairs, the tree and the port buffering give new cells
 set added_names {
   ports      {^(input|output)[0-9]+$ ^scan_en_buffer[0-9]*$}
@@ -64,8 +75,12 @@ set added_names {
   hold       {^hold[0-9]+$}
 }
 
+# Buffers and inverters that a register's clock is traced through
+set clock_buffers {^(BUF|HB|INV|CKINV)}
+
 proc is_register {master_name} {
-  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master_name]
+  return [expr {[regexp [dict get $::master_names flops] $master_name]
+    || [regexp [dict get $::master_names clock_gates] $master_name]}]
 }
 
 # Source kinds (port, register, macro) whose logic reaches a net, through
@@ -170,10 +185,12 @@ proc cell_class {inst stage} {
   } elseif {$type in {CORE_TIEHIGH CORE_TIELOW}} {
     return ties
   } elseif {$stage eq "synthesis"} {
-    if {[string match ICG* $master_name]} {
-      return clock_gates
+    dict for {class pattern} $::master_names {
+      if {[regexp $pattern $master_name]} {
+        return $class
+      }
     }
-    return [expr {[is_register $master_name] ? "flops" : "logic"}]
+    return logic
   }
   set found ""
   dict for {class patterns} $::added_names {
@@ -334,9 +351,7 @@ foreach {class label} $classes {
     row $label [class_counts $class]
   }
 }
-row "standard cells without taps and fill" [class_counts [lmap class [dict keys $classes] {
-  expr {$class in [concat macros $apart] ? [continue] : $class}
-}]]
+row "standard cells without taps and fill" [class_counts $standard_classes]
 foreach class $apart {
   row [dict get $classes $class] [class_counts $class]
 }
@@ -373,6 +388,151 @@ if {[llength $lengths] > 0} {
   foreach {label position} [list "median length (um)" [expr {$total / 2}] "90th percentile (um)" [expr {$total * 9 / 10}] \
       "longest (um)" [expr {$total - 1}]] {
     row $label [format %.1f [lindex $lengths $position]]
+  }
+}
+
+# Cell area, clock gating and threshold voltage of the final stage
+proc cell_area {master} {
+  return [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+
+proc percent {part whole} {
+  return [format %.1f [expr {100.0 * $part / $whole}]]
+}
+
+# Where a register's clock comes from: a clock gate, a clock port, or some
+# other cell, traced back through clock buffers and inverters. An empty
+# answer means the trace found no driver.
+proc clock_source {register} {
+  set net NULL
+  foreach iterm [$register getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set net [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$net ne "NULL" && $depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[regexp [dict get $::master_names clock_gates] $master_name]} {
+      return gate
+    } elseif {![regexp $::clock_buffers $master_name]} {
+      return other
+    }
+    set net NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return ""
+}
+
+foreach class [dict keys $classes] {
+  set class_area($class) 0.0
+}
+foreach threshold {SL L R} {
+  set threshold_cells($threshold) 0
+  set threshold_area($threshold) 0.0
+}
+foreach source {gate port other} {
+  set clocked($source) 0
+}
+set standard_area 0.0
+set standard_cells 0
+set unsized {}
+set no_threshold {}
+set untraced {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![info exists first_class($name)]} {
+    continue
+  }
+  set class $first_class($name)
+  set master [$inst getMaster]
+  set area [cell_area $master]
+  if {$area <= 0.0} {
+    lappend unsized "$name ([$master getName])"
+    continue
+  }
+  set class_area($class) [expr {$class_area($class) + $area}]
+  if {$class ni $standard_classes} {
+    continue
+  }
+  incr standard_cells
+  set standard_area [expr {$standard_area + $area}]
+  if {[regexp {_(SL|L|R)$} [$master getName] -> threshold]} {
+    incr threshold_cells($threshold)
+    set threshold_area($threshold) [expr {$threshold_area($threshold) + $area}]
+  } else {
+    lappend no_threshold "$name ([$master getName])"
+  }
+  if {$class eq "flops"} {
+    set source [clock_source $inst]
+    if {$source eq ""} {
+      lappend untraced $name
+    } else {
+      incr clocked($source)
+    }
+  }
+}
+set registers [expr {$clocked(gate) + $clocked(port) + $clocked(other)}]
+
+if {[llength $unsized] > 0} {
+  fail "final: [llength $unsized] cells of no area, such as [join [lrange $unsized 0 4] {, }]"
+} elseif {$standard_cells == 0} {
+  fail "final: no standard cells, so no area shares"
+} else {
+  puts $report ""
+  puts $report "cell area at the final stage by class"
+  row class {cells um2 percent}
+  foreach {class label} $classes {
+    if {$class in $standard_classes} {
+      row $label [list $count(final,$class) [format %.1f $class_area($class)] [percent $class_area($class) $standard_area]]
+    }
+  }
+  row "standard cells without taps and fill" [list $standard_cells [format %.1f $standard_area] 100.0]
+  foreach class [concat macros $apart] {
+    row [dict get $classes $class] [list $count(final,$class) [format %.1f $class_area($class)]]
+  }
+}
+
+if {[llength $untraced] > 0} {
+  fail "final: the clock of [llength $untraced] registers was not traced to a driver, such as [join [lrange $untraced 0 4] {, }]"
+} elseif {$registers == 0} {
+  fail "final: no registers, so no share behind clock gates"
+} else {
+  puts $report ""
+  puts $report "registers at the final stage by the source of their clock"
+  row source {cells percent}
+  foreach {source label} {gate "behind a clock gate" port "from a clock port, ungated" other "from other cells"} {
+    row $label [list $clocked($source) [percent $clocked($source) $registers]]
+  }
+  row registers [list $registers 100.0]
+}
+
+if {[llength $no_threshold] > 0} {
+  fail "final: [llength $no_threshold] standard cells of no threshold voltage, such as [join [lrange $no_threshold 0 4] {, }]"
+} elseif {$standard_cells > 0} {
+  puts $report ""
+  puts $report "standard cells at the final stage by threshold voltage"
+  row threshold {cells percent um2 percent}
+  foreach {threshold label} {SL "SLVT (_SL)" L "LVT (_L)" R "RVT (_R)"} {
+    row $label [list $threshold_cells($threshold) [percent $threshold_cells($threshold) $standard_cells] \
+      [format %.1f $threshold_area($threshold)] [percent $threshold_area($threshold) $standard_area]]
   }
 }
 
