@@ -79,7 +79,6 @@ proc scan_successors {net} {
 }
 
 source [file join $flow_dir scan.tcl]
-check_scan_chains $scan_chains $scan_chain_limit
 
 # Clock gates at the centre of their registers, so that each gate's own tree
 # stays short and the tree above it waits less for it
@@ -121,6 +120,10 @@ if {[info exists partition_trunk]} {
 }
 build_clock_tree $::clock_cells $clock_skew_limit $clock_sink_slew $clock_double_spacing
 set_dont_use $::dont_use
+
+# Scan chains along the tree's leaves
+scan_order_by_leaves $scan_chains $async_inputs $scan_chain_limit
+check_scan_chains $scan_chains $scan_chain_limit
 
 read_modes
 if {[info exists partition_trunk]} {
