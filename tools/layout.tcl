@@ -2,14 +2,22 @@
 # calls these procedures by name, so that another tool needs only its own
 # copy of this file.
 
-# Clock tree, with bounds on the skew and on the slew at the sinks. Without
+# Clock tree, with bounds on the skew and on the slew at the sinks, and the
+# slew that the leaves aim at, if given. With gate copies the tree may copy
+# clock gates so that each copy drives a cluster of its registers. Without
 # double spacing the tree's nets take the signal nets' rule.
-proc build_clock_tree {cells skew_limit sink_slew double_spacing} {
-  if {$double_spacing} {
-    clock_tree_synthesis -buf_list $cells -max_skew $skew_limit -max_sink_slew $sink_slew
-  } else {
-    clock_tree_synthesis -buf_list $cells -max_skew $skew_limit -max_sink_slew $sink_slew -apply_ndr none
+proc build_clock_tree {cells skew_limit sink_slew leaf_slew gate_copies double_spacing} {
+  set options [list -buf_list $cells -max_skew $skew_limit -max_sink_slew $sink_slew]
+  if {$leaf_slew ne ""} {
+    lappend options -max_slew $leaf_slew
   }
+  if {$gate_copies} {
+    lappend options -clone_clock_gates
+  }
+  if {!$double_spacing} {
+    lappend options -apply_ndr none
+  }
+  clock_tree_synthesis {*}$options
 }
 
 # Repair keeps the port buffers, and builds a tree below inputs that are
@@ -65,4 +73,11 @@ proc hold_net_routing {nets layers max_length match_length} {
 # Wiring faults of the routed layout (opens and unconnected pins), counted
 proc count_wiring_faults {} {
   return [check_wiring]
+}
+
+# Repair buffers nets into and over hardened blocks for sharper edges, against
+# coupling that no limit of the project states. With 0 those nets answer the
+# slew, load and fanout limits alone. The setting is kept in the database.
+proc block_net_cures {on} {
+  set_signoff_parts -noise_cures $on
 }
