@@ -118,7 +118,7 @@ if {[info exists partition_trunk]} {
     [$block findITerm $name/clk] disconnect
   }
 }
-build_clock_tree $::clock_cells $clock_skew_limit $clock_sink_slew $clock_double_spacing
+build_clock_tree $::clock_cells $clock_skew_limit $clock_sink_slew $clock_leaf_slew $clock_gate_copies $clock_double_spacing
 set_dont_use $::dont_use
 
 # Scan chains along the tree's leaves

@@ -114,7 +114,6 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_dir modes.tcl]
 source [file join $flow_dir report.tcl]
 set start [clock seconds]
-read_modes
 
 # Fill every gap in the rows, each with fillers of its neighbours' flavour,
 # then hold the wires to the rules again
@@ -148,7 +147,7 @@ trim_abstract $build/abstract/$level.lef
 
 extract_parasitics -ext_model_file $::rcx_rules
 write_spef $build/final.spef
-read_spef $build/final.spef
+read_modes $build/final.spef
 report_stage final [expr {[clock seconds] - $start}]
 report_modes final
 

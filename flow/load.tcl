@@ -46,6 +46,7 @@ read_checked_sdc $::env(SDC)
 set ::rc_file $::rc_files($level)
 source $::rc_file
 set_dont_use $::dont_use
+block_net_cures 0
 
 # The clock nets' routing rules hold in every later session
 if {[info exists partition_trunk] && [$block findNet trunk_root] ne "NULL"} {

@@ -2,13 +2,22 @@
 
 # Functional scenes ss and ff, shift scenes shift_ss and shift_ff. Port
 # budgets count from the mean arrival of the built tree.
-proc read_modes {} {
+#
+# Each budget counts from the clock pin of one register, which the SDC picks
+# by the arrivals that the scenes hold when it is read. A given SPEF is read
+# into each mode's scenes ahead of its SDC: picked on bare wires, the top's
+# pclk budgets of release 1.2 counted from a register 8.9 ps later at FF than
+# the one sign-off picks (runs/flow_hold.rst).
+proc read_modes {{spef ""}} {
   set ::clock_tree_built 1
   foreach mode {func shift} prefix {"" shift_} {
     set_mode $mode
     if {$mode ne "func"} {
       define_scene ${prefix}ss -mode $mode -liberty [concat $::libs_ss [dict get $::block_libs ss]]
       define_scene ${prefix}ff -mode $mode -liberty [concat $::libs_ff [dict get $::block_libs ff]]
+    }
+    if {$spef ne ""} {
+      read_spef $spef
     }
     set ::sdc_mode $mode
     read_checked_sdc $::env(SDC)

@@ -4,9 +4,12 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join $flow_dir scan.tcl]
 set start [clock seconds]
 
-global_placement -timing_driven -density $place_density
+# Timing-driven placement weights nets by slack but leaves the netlist alone.
+# Its own repair added about 5,900 buffers and inverters to the partition in
+# release 1.2, which the repairs below did not need for any limit.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 scan_stitch $scan_chains $async_inputs $scan_chain_limit
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -incremental -density $place_density
 
 # A buffer at every port. buffer_ports passes by scan_en, which is under case
 # analysis in functional mode, so its buffer goes in by hand, and repair

@@ -14,8 +14,13 @@ proc report_route_markers {markers} {
 }
 
 # Estimates use the layer RC that the technology set-up fits to extraction,
-# not the kit's extraction rules, which would take their place
-read_modes
+# not the kit's extraction rules, which would take their place. The ECO
+# starts from the detailed route's extraction.
+if {$step eq "eco"} {
+  read_modes $build/route.spef
+} else {
+  read_modes
+}
 set_routing_layers -signal [join $signal_route_layers -] -clock [join $clock_route_layers -]
 
 if {$step eq "global"} {

@@ -1,8 +1,7 @@
 # Floorplan, scan and layer settings of the line_store top
 
 # Outline: a strip, west region, then the columns with the edge slots between them
-set die_area {0 0 1326 164}
-set core_area {0 0 1326 164}
+set die_height 164
 set west_region_width 24
 set channel 8
 set slot_width 62
@@ -92,6 +91,8 @@ set trunk_insertion_offset 38
 
 set clock_skew_limit 25
 set clock_sink_slew 50
+set clock_leaf_slew {}
+set clock_gate_copies 0
 
 # The tree takes the signal nets' spacing. Its double spacing in the north
 # margin left 33 gcell edges over the adjusted capacity on trial t-4, and 5

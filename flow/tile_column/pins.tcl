@@ -42,8 +42,10 @@ dict for {index fields} $bank_fields {
   }
 }
 
-# Status counts spread along the north edge
-dict for {pattern span} $status_spans {
+# Status counts spread along the north edge, in shares of its length
+set die_width [$block dbuToMicrons [[$block getDieArea] dx]]
+dict for {pattern shares} $status_spans {
+  set span [lmap share $shares {format %.2f [expr {$share * $die_width}]}]
   set names {}
   foreach bterm [$block getBTerms] {
     if {[string match $pattern [$bterm getName]]} {

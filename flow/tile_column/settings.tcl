@@ -46,10 +46,10 @@ set request_spans {
 # to the pin placer, the four blocks and their hold cells packed into 50 um
 # of the 6 um margin and overflowed it.
 set status_spans {
-  status_recon_count* {0 88}
-  status_pred_count* {88 176}
-  status_filter_count* {176 265}
-  status_error* {176 265}
+  status_recon_count* {0 0.332}
+  status_pred_count* {0.332 0.664}
+  status_filter_count* {0.664 1}
+  status_error* {0.664 1}
 }
 
 # Response fields by the bank pair that holds them (port, lowest and highest
@@ -79,14 +79,21 @@ set scan_chain_limit 500
 set async_inputs {}
 set pin_spans {}
 
-# Clock tree and hold. Hold repair holds the inputs 30 ps past their budget:
-# at the top's sign-off the pipe and filter inputs lost up to 28.9 ps of hold
-# against the partition's own (runs/rc_fit.rst), to the derates on a clock
-# path that the top and the partition do not share.
+# Clock tree and hold
 set clock_skew_limit 25
-set clock_sink_slew 50
+# The leaves aim at 50 ps of slew at SS, against 37 ps by the libraries'
+# pace, so that each drives more registers and the tree has fewer levels
+# (release 1.2: 422 leaves of 24 registers on average, 5 to 6 levels, 215 to
+# 232 ps at SS). Sign-off's limit is 60 ps at TT.
+set clock_sink_slew 65
+set clock_leaf_slew 50
+set clock_gate_copies 1
 set clock_double_spacing 1
-set input_hold_margin 30
+# Hold repair holds the inputs this far past their budget. In flat timing at
+# FF the pipe and filter inputs lose up to 14.5 ps of hold against the
+# partition alone, and the partition's own timing reads up to 5.5 ps lower
+# than the flow's (runs/input_hold.rst).
+set input_hold_margin 20
 
 # Margins by stage, in ps, from each stage's slack against sign-off on the
 # 200 worst endpoints (runs/rc_fit.rst). Placement is 89 to 108 ps optimistic
