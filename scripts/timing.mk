@@ -111,3 +111,53 @@ flat-timing-test: $(timing_cases)/cases.txt $(wildcard $(timing_cases)/*.tcl) sc
 	  fi; \
 	done < $(timing_cases)/cases.txt; \
 	exit $$failed
+
+# Input hold margin of the partition: hold at each partition input at FF in
+# flat timing against the partition alone, the partition session's offset
+# from the flow's finished-layout hold, and the flow's against sign-off's.
+# Fails when the derived margin exceeds the one that the layout was built
+# with, or on any input it cannot read.
+INPUT_HOLD_DIR := $(TIMING_DIR)/input_hold
+input_hold_margin = $(shell sed -n 's/^set input_hold_margin \([0-9.]*\).*/\1/p' flow/tile_column/settings.tcl)
+
+$(INPUT_HOLD_DIR)/input_hold_partition.tsv: scripts/input_hold.tcl $(BUILD)/tile_column/6_final.odb $(BUILD)/tile_column/final.spef constraints/tile_column.sdc
+	mkdir -p $(@D)
+	VIEW=partition OUT_DIR=$(@D) TECH_TCL=$(BUILD)/tech/tech.tcl THREADS=$(TIMING_THREADS) DATABASE=$(BUILD)/tile_column/6_final.odb \
+		SDC=constraints/tile_column.sdc SPEF=$(BUILD)/tile_column/final.spef timeout $(TIMING_TIMEOUT) $(PNR) -exit $< > $(@D)/partition.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(@D)/partition.log; exit 1; }
+
+$(INPUT_HOLD_DIR)/input_hold_flat.tsv: scripts/input_hold.tcl constraints/line_store_func.sdc $(timing_common)
+	mkdir -p $(@D)
+	$(call timing_env,func,ff,flat,$(@D)) timeout $(TIMING_TIMEOUT) $(PNR) -exit $< > $(@D)/flat.log 2>&1 \
+		|| { grep -E '^(FAIL|Error)' $(@D)/flat.log; exit 1; }
+
+.PHONY: input-hold input-hold-test
+input-hold: $(INPUT_HOLD_DIR)/input_hold_partition.tsv $(INPUT_HOLD_DIR)/input_hold_flat.tsv scripts/input_hold.py $(TILE_COLUMN_SIGNOFF)
+	python3 scripts/input_hold.py --partition $(INPUT_HOLD_DIR)/input_hold_partition.tsv --flat $(INPUT_HOLD_DIR)/input_hold_flat.tsv \
+		--copies $(TIMING_BLOCK_PATHS) --flow-report $(BUILD)/tile_column/reports/final.txt --signoff $(TILE_COLUMN_SIGNOFF) \
+		--margin $(input_hold_margin) | tee $(INPUT_HOLD_DIR)/input_hold.txt
+
+# The derivation must refuse a damaged table, a margin below the derived one
+# and a missing table. The bad tables are cut from the good ones.
+input-hold-test: $(INPUT_HOLD_DIR)/input_hold_partition.tsv $(INPUT_HOLD_DIR)/input_hold_flat.tsv scripts/input_hold.py
+	@rm -rf $(INPUT_HOLD_DIR)/tests
+	@mkdir -p $(INPUT_HOLD_DIR)/tests
+	@arguments="--copies $(TIMING_BLOCK_PATHS) --flow-report $(BUILD)/tile_column/reports/final.txt --signoff $(TILE_COLUMN_SIGNOFF)"; \
+	partition=$(INPUT_HOLD_DIR)/input_hold_partition.tsv; flat=$(INPUT_HOLD_DIR)/input_hold_flat.tsv; bad=$(INPUT_HOLD_DIR)/tests; \
+	head -c 300 $$flat > $$bad/cut.tsv; \
+	sed '3s/\t[-0-9.]*\t/\tfast\t/' $$partition > $$bad/unparsed.tsv; \
+	failed=0; \
+	for case in "cut|--partition $$partition --flat $$bad/cut.tsv --margin 100|line not understood" \
+	    "unparsed|--partition $$bad/unparsed.tsv --flat $$flat --margin 100|figures not understood" \
+	    "low margin|--partition $$partition --flat $$flat --margin -100|exceeds the margin" \
+	    "missing|--partition $$partition --flat $$bad/none.tsv --margin 100|No such file"; do \
+	  name=$${case%%|*}; rest=$${case#*|}; options=$${rest%%|*}; expected=$${rest#*|}; \
+	  if python3 scripts/input_hold.py $$options $$arguments > $$bad/out.txt 2>&1; then \
+	    echo "ACCEPTED $$name: the derivation passed a bad input"; failed=1; \
+	  elif ! grep -q "^FAIL.*$$expected" $$bad/out.txt; then \
+	    echo "WRONG $$name: no '$$expected'"; cat $$bad/out.txt; failed=1; \
+	  else \
+	    echo "refused $$name: $$(grep '^FAIL' $$bad/out.txt | head -1)"; \
+	  fi; \
+	done; \
+	exit $$failed
