@@ -166,9 +166,79 @@ if {[info exists partition_trunk]} {
   }
 }
 
+# Endpoints under the hold margin that the repair leaves (it stops with
+# RSZ-0064 on some scan inputs) get a delay cell right in front of the pin,
+# where setup at SS has room for it. Only the new cells may move while they
+# are legalized, and only their nets are routed again.
+proc mend_hold_endpoints {margin delay_cell setup_room markers} {
+  set block [ord::get_db_block]
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::build/eco_mend.spef
+  read_spef $::build/eco_mend.spef
+  set pins {}
+  foreach mode {func shift} prefix {"" shift_} {
+    set_mode $mode
+    foreach path [find_timing_paths -path_delay min -scene ${prefix}ff -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      if {[dict exists $pins $name]} {
+        continue
+      }
+      set setup [get_property [lindex [find_timing_paths -path_delay max -scene ${prefix}ss -to $pin] 0] slack]
+      if {$setup < $setup_room} {
+        puts "eco: hold at $name [format %.1f [get_property $path slack]] ps left, setup [format %.1f $setup] ps has no room"
+        continue
+      }
+      dict set pins $name [list $pin [get_property $path slack]]
+    }
+  }
+  set_mode func
+  if {[dict size $pins] == 0} {
+    return
+  }
+  global_route -start_incremental
+  set new {}
+  set touched {}
+  dict for {name item} $pins {
+    lassign $item pin slack
+    set inst [$block findInst [get_full_name [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name hold_mend -net_name hold_mend]]]
+    lappend new $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+        lappend touched [$iterm getNet]
+      }
+    }
+    puts "eco: delay cell [$inst getName] in front of $name (hold [format %.1f $slack] ps)"
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $markers -verbose 1
+}
+
 unset_dont_use $::hold_cells
 set_input_hold $input_hold_margin
 repair_on_extraction [dict get $setup_margins eco] [dict get $hold_margins eco] $::rcx_rules $markers
+mend_hold_endpoints [dict get $hold_margins eco] HB1xp67_ASAP7_75t_R [expr {[dict get $setup_margins eco] + 60}] $markers
 set_input_hold 0
 set_dont_use $::dont_use
 global_connect

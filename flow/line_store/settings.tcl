@@ -117,9 +117,12 @@ set input_hold_margin 0
 # the endpoints that miss the margin, sign-off read the ECO's hold 4.5 ps
 # lower (+1.2 against +5.7 ps, on inputs into the partitions), and 4.8 ps
 # lower with the trunk's routing rule (+1.7 against +6.5 ps, on the write
-# data of u_edge01's SRAM), so the ECO keeps 10 ps.
+# data of u_edge01's SRAM). On trial r3 sign-off read a scan shift path
+# between two leaves of the top's tree 14.9 ps below the flow (-5.8 against
+# +9.1 ps), because its extraction gives the clock nets more coupling than
+# the flow's, so the ECO keeps 18 ps (runs/closure_1_3.rst).
 set setup_margins {place 15 cts 15 grt 5 eco 7}
-set hold_margins {cts 8 grt 6 eco 10}
+set hold_margins {cts 8 grt 6 eco 18}
 
 # Hold repair before routing pads only the endpoints that miss the margin.
 # Padding those that meet it narrowly too put about 8,500 delay cells into the
