@@ -113,7 +113,7 @@ SIGNOFF_ARGS ?=
 gds: tile_column-gds tile_column-abstract line_store-gds
 
 # Own checks of what the command leaves out, over both levels
-OWN_CHECKS := tile_column-check line_store-check scan-shift reset-check reset-check-netlist flat-timing clock-arrival input-hold correlation measure cell-classes
+OWN_CHECKS := tile_column-check line_store-check scan-shift reset-check reset-check-netlist flat-timing clock-arrival input-hold correlation measure cell-classes power-classes
 
 signoff: gds power-sources-check
 	status=0; \

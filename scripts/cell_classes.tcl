@@ -73,7 +73,7 @@ set added_names {
   rebuilt    {^(remap|clone)[0-9]+$}
   clock_tree {^clkbuf_ ^clkload[0-9]+$ ^trunk_ ^top_delay_buffer_ ^top_eco_delay_}
   clock_gates {^clone_[0-9]+_}
-  hold       {^hold[0-9]+$}
+  hold       {^hold[0-9]+$ ^hold_mend[0-9]*$}
 }
 
 # Buffers and inverters that a register's clock is traced through
