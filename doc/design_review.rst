@@ -483,3 +483,55 @@ the command, expects the counts and error bits from before the reset, and
 fails on the mutant with all 13 registers reading 0. It runs in ``make
 bench``, with and without the jitter, and in the four-state simulator, but
 not in the sign-off's benches, so the sign-off's mutant draw does not see it.
+
+Changes for release 1.3
+-----------------------
+
+The area and power recovery of release 1.3 changes no RTL. Its plan (the
+order of the scan chains along the clock tree's leaves, the input hold
+margin from flat timing, a partition width taken from the recovered area)
+was reviewed in the same way, and three cases held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 45
+     - The partition's width would be decided from a build whose margins it
+       then changes, so the tree, the chain order, the input hold margin
+       and the top's balance could rest on a layout that no longer exists.
+     - medium
+     - The tree, the chain order, the margin derivation and the top's
+       balance are all made again on the final outline. The recovered
+       partition measured 52.1% at the frozen 265 um (trial r3), inside
+       53% +/- 1 point, so the outline did not change and the derivation
+       ran on the layout that is released.
+     - flat hold at FF (``make flat-timing``) and ``make input-hold`` on
+       the released layouts, and both sign-offs of the release run of
+       release 1.3
+   * - 46
+     - Chains ordered along the clock leaves can exchange flops, so a
+       490-flop chain that takes one more leaf reaches 514, while the scan
+       check in CI reads the synthesis order.
+     - low
+     - The ordering keeps each chain within 500 flops, one level and one
+       clock. The floorplan and scan check reads the globally routed
+       layout, after the ordering, and ``check_scan_chains`` runs in the
+       tree stage right after it.
+     - ``make tile_column-check`` in CI and both levels' checks among the
+       own checks of ``make signoff``; the check's bad case of a 501-flop
+       chain fails (``make floorplan-check-test``, in CI); ``make
+       scan-shift`` shifts through every chain of the released netlists
+   * - 47
+     - The SLVT share rises as buffers go, about 1.36 times if 49,000 are
+       removed, and setup repair without buffers leans on threshold swaps.
+     - medium
+     - No change, since release 1.2 measured 0.8% and 3.2% against the
+       35% limit. The share is reported with every layout.
+     - the flow's stage reports (``slvt_pct``), ``make measure`` and ``make
+       cell-classes`` in the release run of release 1.3

@@ -545,7 +545,16 @@ partition's timing view, so the balance adds the 38 ps by which flat timing
 placed the partitions' registers later: a heavier clock pin load in the
 netlist than in the view, and a deeper tree behind the pin than the
 partition's own report gives. Each partition builds its own tree with
-its macros' clock pins hung on the register tree. Port budgets count from the mean clock arrival at the
+its macros' clock pins hung on the register tree. 84% of the partition's
+registers sit behind its 33 clock gates, of up to 430 registers each, and
+the tree balances every other branch to the gated ones. The partition's
+tree therefore may copy a clock gate, so that each copy drives one cluster
+of the gate's registers, and its leaves aim at 50 ps of slew at SS (65 ps at
+most at a register; sign-off's limit is 60 ps at TT). On trial r3 that gave
+348 buffers and 187 gate copies in five levels, 211 to 228 ps at SS, where
+release 1.2 had 479 buffers in five to six levels at 215 to 232 ps. Each
+level of the tree takes 40 to 50 ps at SS, so the depth, not the buffers'
+size, sets the insertion delay. Port budgets count from the mean clock arrival at the
 registers, so the insertion delay of a partition does not eat them. Port
 registers are kept within 30 ps of that mean, and the top's own registers are
 balanced to the partitions' insertion delay.
@@ -554,7 +563,14 @@ Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``clock_gate``
 wrapper, with the scan enable on their test input. Scan flops replace every
 flip-flop after the floorplan. Chains of at most 500 flops are stitched by
 location after the first global placement, each inside one partition or the
-top, and never mixing ``clk`` and ``pclk``. A partition has 32 chains and the
+top, and never mixing ``clk`` and ``pclk``. Once the clock tree is built,
+each clock's chains are ordered again along the tree's leaves, so that
+successive flops hang on one leaf buffer wherever they can and a chain
+crosses between leaves about once per leaf. Chains then keep their count,
+their clock and the limit of 500 flops, and run from the scan ports nearest
+their ends. A shift path between two leaves needs a delay cell at FF, so
+the order took the partition's shift-path hold cells from 2,648 to 95
+(trial r3). A partition has 32 chains and the
 top 16 of its own (15 on ``clk`` and 1 on ``pclk``). The ``pclk`` chain
 holds the 453 ``pclk`` flops of the RTL, 392 of them in the status blocks, so
 it runs the length of the strip. In ``func`` the scan enable is held at 0 by
@@ -728,10 +744,29 @@ extraction that sign-off reads, so its margins are small.
        ten; hold within 3.2 ps, and 4.5 ps at the top once its hold repair
        padded only missed endpoints
 
-On top of these, the partition's hold repair keeps its inputs 30 ps past
-their budget. At the top's sign-off the pipe and filter inputs lost up to
-28.9 ps of hold against the partition's own sign-off, to the derates on the
-clock path that the two levels do not share.
+On top of these, the partition's hold repair keeps its inputs 20 ps past
+their budget, for the derates on the clock path that the two levels do not
+share. The margin is derived from flat timing at FF with the partitions in
+gates (``make input-hold``). For each partition input, the hold slack of the
+partition alone against its budget is compared with the flat slack at the
+same pins, less the delay of any hold cell that the top put in front of
+them. The largest loss is the margin, plus any amount by which the flow's
+finished-layout hold reads better than the partition session's or
+sign-off's. Built with no margin (trial r1), the pipe and filter inputs
+lost at most 14.5 ps, the edge, configuration and reset inputs read at
+least 7 ps better flat than alone, and the partition session read 5.5 ps
+below the flow, so the margin is 20 ps. Without it the top padded 1,543 of
+the pipe and filter inputs itself and its setup fell to +9 ps. Built with 20 ps (trial r3), the loss
+was again at most 14.7 ps and the top padded none of these inputs. The
+margin came from 30 ps in release 1.2, which was measured against the
+top's sign-off on the partition's timing view rather than flat timing.
+
+Global placement weights nets by their slack but leaves the netlist
+alone. Its own repair had put about 5,900 buffers and inverters into each
+partition and 3,200 into the top in release 1.2, more than the repair after
+it needs for the slew, capacitance and fanout limits (about 2,700 buffers
+in the partition on trial r1). Nor does repair buffer nets into and over
+the partitions for sharper edges against coupling, which no limit asks for.
 
 Hold repair pads only the endpoints that miss the margin after routing at
 both levels, and before routing at the top. Left to itself the repair also
