@@ -69,7 +69,7 @@ set master_names {
 # Names that the repairs, the tree and the port buffering give new cells
 set added_names {
   ports      {^(input|output)[0-9]+$ ^scan_en_buffer[0-9]*$}
-  repair     {^(rebuffer|split|load_slew|max_length|max_cap)[0-9]+$}
+  repair     {^(rebuffer|split|load_slew|max_length|max_cap|clkgate_enable)[0-9]+$}
   rebuilt    {^(remap|clone)[0-9]+$}
   clock_tree {^clkbuf_ ^clkload[0-9]+$ ^trunk_ ^top_delay_buffer_ ^top_eco_delay_}
   clock_gates {^clone_[0-9]+_}

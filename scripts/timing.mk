@@ -80,8 +80,9 @@ flat-timing: $(flat_verdicts) $(abstract_verdicts) scripts/timing_summary.py
 arrival_verdicts := $(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/arrival/func_$(corner)/verdict.txt)
 
 # u_column0 has no west edge store, so the top ties its edge_rsp_valid low and
-# the edge fetch's landing gate never opens in functional operation.
-TIMING_HELD_GATES := u_column0/u_fetch.u_land_gate.u_cell
+# the edge fetch's landing gate, and the copy of it that the partition's tree
+# makes, never open in functional operation.
+TIMING_HELD_GATES := u_column0/u_fetch.u_land_gate.u_cell u_column0/clone_1_u_fetch_u_land_gate_u_cell
 
 $(TIMING_DIR)/arrival/func_%/verdict.txt: scripts/clock_arrival.tcl constraints/line_store_func.sdc $(timing_common)
 	$(call timing_session,func,$*,flat,scripts/clock_arrival.tcl)
