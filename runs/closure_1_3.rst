@@ -70,9 +70,19 @@ Trials
      - +27.8 / +5.7
      - 18,259
      - +7.9 / +10.3
+   * - r5
+     - r3, and the top's ECO keeps 18 ps of hold and mends each endpoint
+       that its repair leaves under it with a delay cell
+     - 37,876 / 3,641 / 3,336
+     - +46.2 / +10.9
+     - 18,471 / 1,031
+     - +48.0 / +18.0
 
-Trial r3 is the layout carried into the release (65cf0e7 and e6512ad hold
-its flow).
+Trial r3 is the partition and r5 the top carried into the release (65cf0e7,
+e6512ad and d106fde hold their flow). The release run of 21167f5 gave the
+same figures (record Release 1.3), with the partition's repair buffers
+counted as 3,336 once the 46 buffers on the gate copies' enables were
+classed.
 
 Hold cells by path in the partition (all stages):
 

@@ -550,3 +550,25 @@ sign-off command writes with ``--record``.
      - 0 markers
      - 52.58%; 41,544 and 20,346 cells
      - Release 1.2
+   * - r1 to r5
+     - 65cf0e7, d106fde
+     - both
+     - area and power trials in scratch copies, ``make gds`` at seven or eight threads; the flow's own reports and ``make cell-classes``
+     - +5.7 to +55.5 and +7.9 to +48.0
+     - 0
+     - +3.6 to +11.1 and +0.1 to +10.3
+     - not read
+     - not run
+     - 36,112 to 38,996 and 18,084 to 21,479 cells
+     - Area and power recovery, trials of release 1.3
+   * - release 1.3
+     - 21167f5
+     - both
+     - make signoff, make handoff, sign-off with the release bars: SIGNOFF PASS at both levels
+     - +55.1 and +44.0
+     - 0
+     - +10.1 and +12.4
+     - 1 and 4; 1 and 3
+     - 0 markers
+     - 52.15%; 37,876 and 18,471 cells
+     - Release 1.3
