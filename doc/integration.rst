@@ -10,17 +10,15 @@ test the block. The ports and registers are described in the Line store
 interface document, and the sizes and margins are derived in the Line store
 specification.
 
-Figures come from the release run of release 1.2 (a new clone of d42caa3,
+Figures come from the release run of release 1.3 (a new clone of 21167f5,
 make signoff and make handoff). In that clone ``make signoff
 SIGNOFF_ARGS=--record THREADS=8`` laid out both levels from synthesis to GDS
 at the outline of the frozen netlist, from an empty ``build/``, and ran the
 whole sign-off of both and our own checks. ``make handoff THREADS=4`` then
-wrote the views of those layouts. Both levels passed their sign-off.
-``make signoff`` itself ended with a failure, because our correlation of the
-global-route estimates fails on both levels (see Open items). The hand-off
-checks of that run passed as in Hand-off views of route-4 and ls-11, whose
-figures are of release 1.1 and were not read again. The sign-off runs with
-the release bars, which came after it, are not read here.
+wrote the views of those layouts, and its checks passed with 0 faults on
+both levels. Both levels passed their sign-off, and again with the release
+bars. ``make signoff`` itself ended with a failure, because our correlation
+of the global-route estimates fails on both levels (see Open items).
 
 Views
 -----
@@ -207,8 +205,8 @@ partitions' M6 pins, and the partition's from its pins to its cells.
      - run
    * - ``line_store``, from the bumps to the worst node of the top, with
        the partitions drawing their own power
-     - 1.03%
-     - 1.30%
+     - 1.04%
+     - 1.31%
      - whole sign-off
    * - ``tile_column``, its pins ideal
      - 0.44%
@@ -219,18 +217,22 @@ partitions' M6 pins, and the partition's from its pins to its cells.
      - 0.27%
      - ``make measure``
    * - partition's share, its pins ideal
-     - 0.46%
-     - 0.41%
+     - 0.67%
+     - 0.66%
      - ``make measure``
 
 All four rows are of the release run. The power of the whole block on the
-testbench's workload at TT is 305.2 mW, about 0.44 A at 0.70 V. Each
-partition counts there with the 66.08 mW of its own sign-off run, so the
-four draw 264.3 mW. The activity comes from a simulation without cell
+testbench's workload at TT is 307.3 mW, about 0.44 A at 0.70 V. Each
+partition counts there with the 66.65 mW of its own sign-off run, so the
+four draw 266.6 mW. The activity comes from a simulation without cell
 delays, so glitch power is not counted. ``make measure`` finds its own
 power for the split, with a fixed input activity and the SRAMs at the
-specification's figures alone (63.0 mW a partition, 279.8 mW the block), so
-its two rows need not add up to the sign-off's.
+specification's figures alone (63.5 mW a partition, 283.2 mW the block), so
+its two rows need not add up to the sign-off's. The partition's share rose
+from 0.46% in release 1.2 to 0.67%, at its worst node among the write
+data's repair buffers and a clock leaf at about (74, 108) um, in the area
+where the partition's global route also leaves gcell edges over the
+adjusted capacity (record Release 1.3).
 
 Clocks
 ------
@@ -248,20 +250,20 @@ Clocks
      - north, M5
      - the partitions, the edge stores, the ``clk`` copies of the status
        blocks, the main-domain side of the crossings
-     - 486.6 / 375.3 / 311.3
+     - 485.8 / 372.8 / 307.8
    * - ``pclk``
      - 10 ns
      - west, M4 or M6
      - the APB registers, the ``pclk`` copies of the four status blocks, and
        their side of the crossings
-     - 654.9 / 524.0 / 449.6
+     - 650.1 / 519.4 / 444.0
 
 The arrivals are those of the top's sign-off in the release run, from the
 clock pin to the top's own registers, whose ``clk`` tree is balanced to the
 partitions' registers. The ``pclk`` tree reaches the status blocks along the
 whole strip. Flat timing, which takes each arrival midway between early and
-late, puts the top's ``clk`` registers at 473.5 ps and its ``pclk``
-registers at 617.4 ps at SS. Both clocks' trees are built and propagated,
+late, puts the top's ``clk`` registers at 468.4 ps and its ``pclk``
+registers at 610.4 ps at SS. Both clocks' trees are built and propagated,
 and every timing view counts them from the clock pin. The two clocks are
 asynchronous to each other. The constraints set 28 ps of setup and 8 ps of
 hold uncertainty on each, a derate of 5% on cell and net delays, and 10% on
@@ -280,21 +282,21 @@ early and balances the means again if they lie a whole cell apart, and
 moves a clock gate of the top one level up the tree when its registers lie
 late (Line store specification, Clocks, scan and clock gating). It also
 checks the tree stage's estimates against extraction, which in the release
-run read the top's registers 8.5 ps late against the 20 ps that the balance
-assumes and the trunk's pins 23.4 ps late against 23 ps. In the release run
-the four pins lay within 2.9 ps of each other on extracted wires, so the ECO
-put no delay cell on the trunk, and it moved the gate of ``u_status2``'s
-``clk`` copy ahead of one buffer.
+run read the top's registers 17.8 ps late against the 20 ps that the balance
+assumes and the trunk's pins 24.4 ps late against 23 ps. In the release run
+the four pins lay within 5.2 ps of each other on extracted wires (205.0 to
+210.2 ps), so the ECO put no delay cell on the trunk, and it moved the gate
+of ``u_status2``'s ``clk`` copy ahead of one buffer.
 
 Flat timing of both levels in the release run (``make clock-arrival``)
-places the four pins between 223.8 and 226.2 ps at SS, and the registers on
-average 235.7 to 238.1 ps behind their pin. The top's mean lay +13.3,
-+10.8, +11.6 and +10.1 ps from those of ``u_column0`` to ``u_column3``,
-against 20 ps. The 7,274 ``clk`` port registers of both levels lay within
-21.3 ps of the mean arrival at SS (``u_edge23.wr_ready_q``) and 12.3 ps at
-FF, against 30 ps, and the ``pclk`` port registers within 2.6 ps at SS.
-The sign-off's own port skew check passed at every corner, with 14.1 ps at
-SS on ``clk`` against its limit of 47.15 ps.
+places the four pins between 220.3 and 226.0 ps at SS, and the registers on
+average 227.3 to 233.6 ps behind their pin. The top's mean lay +14.6,
++19.8, +14.4 and +13.9 ps from those of ``u_column0`` to ``u_column3``,
+against 20 ps. The 7,236 ``clk`` port registers of both levels lay within
+25.3 ps of the mean arrival at SS (``u_status3.held_pred_count[15]``) and
+13.4 ps at FF, against 30 ps, and the ``pclk`` port registers within 18.4
+ps at SS. The sign-off's own port skew check passed at every corner, with
+11.8 ps at SS on ``clk`` against its limit of 47.15 ps.
 
 Resets
 ~~~~~~
@@ -561,11 +563,13 @@ setup and hold margins of its own stage (Line store specification, Margins
 by stage). Hold repair pads only the endpoints that miss the margin, at the
 top both before and after routing and in the partition after routing,
 because delay cells on endpoints that met hold narrowly filled the top's
-margins. In the release run the top holds 1,706 hold cells from repair
-before routing and 94 from the ECO, 1,800 in all against 10,929 in release
-1.0, and the partition 5,787 and none. The ECO times the extracted layout and,
-at the top, balances the clock trunk again, so the top must be rebuilt
-through it.
+margins. In the release run the top holds 672 hold cells from repair
+before routing and 359 from the ECO, 1,031 in all against 10,929 in release
+1.0, and the partition 3,641 and none. The top's ECO keeps 18 ps of hold,
+because sign-off's extraction reads the top's clock nets slower than the
+flow's (record Release 1.3). The ECO times the extracted layout and, at the
+top, balances the clock trunk again, so the top must be rebuilt through
+it.
 
 ``make handoff`` reads the layouts as they stand and never rebuilds them. A
 stamp holds the checksums of what it reads, so a new layout writes the views
@@ -578,26 +582,27 @@ drivers, whose delay would count into every arc.
 Open items
 ----------
 
-These stay open after the release run of release 1.2. The sign-off times the
+These stay open after the release run of release 1.3. The sign-off times the
 extracted layout, so its slack does not rest on the global-route estimates
 (Correlation of the global-route estimates with extraction and sign-off).
 
 * Slack correlation. Setup slack at global route against the signed-off
-  slack over the 200 worst endpoints differs by up to 37.4 ps in
-  ``tile_column`` (input paths whose budget counts from a register chosen
-  before the estimate) and 46.6 ps in ``line_store`` (one repeated control
-  chain, ``u_column3/cfg_enable``, that the detailed router draws on M2),
-  against 30 ps. The medians are 13.1 and 2.3 ps.
+  slack over the 200 worst endpoints differs by up to 84.1 ps in
+  ``tile_column`` (write-data pins of the left column's reconstruction
+  SRAM, whose 150 um nets the detailed router draws on M2 and M4 where the
+  global route had M6) and 34.5 ps in ``line_store`` (one scan input,
+  ``u_edge01.spare_q[36]``), against 30 ps. The medians are 6.2 and 1.2 ps.
 * RC correlation of the top. Global-route estimate against OpenRCX:
-  capacitance +12.6% on M3, +11.7% on M4 and +10.0% on M5, against 8%.
-  Resistance is within 5% on every layer.
-* Global route leaves 1 gcell edge over the capacity that the layer
-  adjustments leave at the top at the first global route and 2 after
-  repair, none in the partition and none over the layers' own capacity.
-  Both levels route with no violation.
+  capacitance +15.0% on M3, +10.8% on M4 and +8.6% on M5, against 8%.
+  Resistance is within 6.1% on every layer.
+* Global route leaves gcell edges over the capacity that the layer
+  adjustments leave: in the partition 1 at the first global route and 4
+  after repair (none in release 1.2), at the top 1 and 3, none over the
+  layers' own capacity. Both levels route with no violation.
+* The top's ECO added 359 delay cells, 1.9% of its cells.
 * The sign-off command reads the top's output ports against the late clock
   arrival of the budget's reference register for setup and the early one for
   hold. Flat timing over both levels stands in for them and passes (setup
-  +54.5 ps, hold +5.5 ps).
+  +28.4 ps, hold +10.9 ps).
 * The DRC deck ran on 87 of 432 windows of the partition and 453 of 2,261 of
   the top, with 0 markers. The rest of each die was not checked.

@@ -66,25 +66,26 @@ in their place:
      - taps
    * - ``tile_column``
      - 28,072
-     - 41,544
+     - 37,876
      - 5,045
    * - ``line_store``, own cells
-     - 9,547
-     - 20,346
+     - 9,554
+     - 18,471
      - 10,963
    * - both levels
-     - 121,835
-     - 186,522
+     - 121,842
+     - 169,975
      - 31,143
 
 The partition is 17% above its estimate at synthesis, and 10,195 of its
-cells are flops. The top is below its estimate. Layout adds 48% to the
-partition and 113% to the top's synthesized count: port buffers at every
-port (1,924 and 4,915), repair buffers on long wires (5,263 and 2,980), the
-clock trees (479 and 453) and hold cells (5,787 and 1,800). The top pads
-only the hold endpoints that miss their margin (Margins by stage), which
-took its hold cells from 10,929 in release 1.0 to 1,800. The counts are those
-of the release run of release 1.2 (``make cell-classes``).
+cells are flops. The top is below its estimate. Layout adds 35% to the
+partition and 93% to the top's synthesized count: port buffers at every
+port (2,072 and 4,929), repair buffers on long wires (3,336 and 1,777), the
+clock trees (348 and 515) with the partition's 187 clock gate copies, and
+hold cells (3,641 and 1,031). The top pads only the hold endpoints that
+miss their margin (Margins by stage), which took its hold cells from 10,929
+in release 1.0 to 1,031. The counts are those of the release run of release
+1.3 (``make cell-classes``), and release 1.2 placed 41,544 and 20,346.
 
 Partition
 ---------
@@ -624,6 +625,14 @@ height cannot change, because the pipes sit on the north edge and the
 filters on the south edge at a fixed pitch. The partition therefore grows to
 265 um, and the strip to 1,326 um. That is 8.1:1 where the requirements
 expected about 7:1, because the extra area can only go into the length.
+
+Release 1.3 took the partition's cell area from 6,286 to 6,112 um\ :sup:`2`
+by fewer repair buffers and hold cells and a smaller clock tree, which
+leaves it at 52.15% of the frozen outline, inside 53% +/- 1 point. At 53%
+the same cells would need a core 260.7 um wide, and the strip would shrink
+by about 17 um, so the outline stays at 265 um and 1,326 um (8.1:1). The
+clock tree, the chain order, the input hold margin and the top's balance of
+release 1.3 were all made on this outline.
 
 The extra 29 um of each partition goes into the channels between the
 macros, not into a band. Cells gather under the pin spans of the north and
