@@ -597,10 +597,10 @@ pins, is unchanged at 0.449%. No layout of this release spread that area.
 Trials after the release run
 ----------------------------
 
-Two trials tried the cause of the partition's correlation miss on the
-release's netlist, each a new clone of 21167f5 with one setting added to
-the partition's settings, laid out with ``make tile_column-gds THREADS=8``.
-Neither is kept, and neither top was built.
+Three trials tried the causes of the partition's correlation miss and its
+gcell edges on the release's netlist, each a new clone of 21167f5 with one
+setting of the partition changed, laid out with ``make tile_column-gds THREADS=8``.
+None is kept, and no top was built.
 
 .. list-table::
    :header-rows: 1
@@ -629,10 +629,17 @@ Neither is kept, and neither top was built.
      - +17.1 / +10.2
      - the finish stopped on two loops in leaf clock nets on M1; not signed
        off
+   * - t3
+     - the partition's placement density 0.55 in place of 0.6
+     - 0 / 4
+     - +31.4 / +10.9
+     - slack correlation 44.7 ps, signed off +31.4 ps
 
 Holding the SRAM nets' layers removes the correlation miss (t1), but the
 crowded north-west then overflows more, and setup loses 14.5 ps at
-sign-off. The gcell edges of t1 lie in the same area as the release's
+sign-off. A lower placement density (t3) spread the whole partition, left
+the repaired edges at 4 and cost 23.7 ps of signed-off setup. The gcell
+edges of t1 lie in the same area as the release's
 (x = 74 to 87 um), but for one at x = 178 um. Within the 26 um square of
 that area the release places 1,375 cells, 355 of them ``load_slew``
 buffers, 136 hold cells and 637 synthesized gates (mostly OAI221, OR2,
