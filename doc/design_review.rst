@@ -24,9 +24,10 @@ top-level testbench. The Murphi models are run by ``make model``.
        filter's next write is refused, and it never reaches the CTU that
        would release them. The partition hangs in the second CTU row.
      - high
-     - Filter writes have their own two-entry buffer and never wait. The
-       filter must read or release a CTU's above row and left column before
-       the pipe writes that CTU's bottom row and the next CTU's right column.
+     - Filter writes have their own two-entry buffer, apart from the
+       reconstruction queue. The filter must read or release a CTU's above
+       row and left column before the pipe writes that CTU's bottom row and
+       the next CTU's right column.
      - message model (deadlock); ``test=filter_lag`` with the filter one and
        two CTUs behind
    * - 2
@@ -549,12 +550,13 @@ other side's writes, including those that would complete the oldest row.
 The changed plan was reviewed in the same way, and four cases held. Cases
 that were worked and did not fail include the deadlock of the old path in
 both directions, a filter side ahead of the reconstruction side, chains of
-held columns (they end at column 3, which ignores tile-edge writes), the
-3-bit row pointers across their wrap, a row freed by the last fetch while a
-write waits for its slot, the 447 east pins beside the left-column stack,
-the three tied inputs of ``u_column3`` on M6, the scan chains of both levels
-with the 250 new flops of each buffer pair, the partition's utilization,
-the budgets of the new ports and the reset of the new buffers.
+held columns toward the east (they end at column 3, which ignores tile-edge
+writes), the 3-bit row pointers across their wrap, a row freed by the last
+fetch while a write waits for its slot, the 447 east pins beside the
+left-column stack, the three tied inputs of ``u_column3`` on M6, the scan
+chains of both levels with the 250 new flops of each buffer pair, the
+partition's utilization, the budgets of the new ports and the reset of the
+new buffers.
 
 .. list-table::
    :header-rows: 1
@@ -606,8 +608,11 @@ the budgets of the new ports and the reset of the new buffers.
        a filter write waits, while a tile-edge write at the row limit also
        waits and holds the filter port, a later release included.
      - low
-     - The interface lists both cases. The row-limit wait depends only on
-       fetches of the east column, which never waits for column n, so the
-       chain ends at column 3.
+     - The interface lists both cases. The row-limit wait depends on the
+       east column's fetch of the oldest row, and so on the pipe's
+       tile-edge writes of that row. The interface asks the filter to issue
+       the releases that those writes need before its write of the fifth
+       row.
      - ``test=tile_edges`` (column 2's fifth row waits),
-       ``test=edge_filter_ahead``, and the message model
+       ``test=edge_filter_ahead``, and the message model. No run issues a
+       release that those writes need behind the fifth-row write.

@@ -501,8 +501,9 @@ The filter must read, or release, a CTU's above-row groups and its left
 column before the pipe writes that CTU's bottom row and the right column of
 the CTU after it. A filter that falls further behind stalls the pipe's writes,
 and so the pipe, but cannot deadlock the store. Filter writes have buffers of
-their own, both in the partition and on the way to the edge store, and no
-release depends on a write that waits for the pipe.
+their own, both in the partition and on the way to the edge store, and a
+release waits behind a filter write only in the two cases given under Tile
+edges.
 
 Tile edges
 ----------
@@ -534,10 +535,13 @@ reach it on separate paths. A write for a fifth row waits, and with it only
 the port of column n on the same side, which accepts at most six writes of
 the fifth row before its ready falls (fewer when other requests are accepted
 between them). The other side's writes go on, so that they can complete the
-oldest row. This is the second case in which a filter write waits, and it
-waits only for fetches of the east column, which never waits for column n. An edge fetch waits until the row it reads is
-complete, that is, until its ``last`` groups from both the reconstruction
-and the filter side have arrived. The fetch with ``last`` set frees the row.
+oldest row. This is the second case in which a filter write waits. It waits
+for the east column's fetch of the oldest row, and so for the pipe's
+tile-edge writes of that row. The filter must issue the releases that those
+writes need before its write of the fifth row. An edge fetch waits until the
+row it reads is complete, that is, until its ``last`` groups from both the
+reconstruction and the filter side have arrived. The fetch with ``last`` set
+frees the row.
 
 On the filter port ``tile_edge`` makes an edge fetch only on a left-column
 request with ``release`` set and ``read`` and ``write`` clear. With ``write``
