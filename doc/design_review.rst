@@ -591,8 +591,10 @@ new buffers.
        other side, and each side writes one group every six cycles when
        both sides write while fetches stream.
      - ``test=ordering`` measures one side's writes against streaming
-       fetches (one group every three cycles); no run measures the two-side
-       bound
+       fetches (one group every three cycles), and ``test=edge_fetch_turns``
+       a row's 32 fetches against both sides' streaming writes (at most 32
+       cycles more than with no write waiting); no run measures the two-side
+       write bound
    * - 50
      - The six writes of a fifth row that a port accepts are a maximum.
        Another request accepted between them (an above-row write, or a read

@@ -8,15 +8,16 @@ def = "build/line_store/final.def"
 gds = "build/line_store/final.gds"
 
 # The status runs of the testbench, for the registers across resets and
-# snapshots, and the edge-store runs in which one side of a column's
-# tile-edge writes runs four rows ahead of the other. The design's list
+# snapshots, the edge-store runs in which one side of a column's tile-edge
+# writes runs four rows ahead of the other, and the one in which a row's edge
+# fetches meet both sides' streaming tile-edge writes. The design's list
 # already holds the twelve runs that the bench check allows, so they run as a
 # second bench of the same top, which counts for coverage and mutants outside
 # a release.
 [[extra_bench]]
 top = "line_store_tb"
 files = ["tb/line_store_bench_pkg.sv", "tb/line_store_model.sv", "tb/line_store_tb.sv"]
-plusargs = ["+test=status_presetn", "+test=status_main_reset", "+test=status_reads", "+test=status_first_cycle", "+test=status_late_reset", "+test=edge_recon_ahead", "+test=edge_filter_ahead"]
+plusargs = ["+test=status_presetn", "+test=status_main_reset", "+test=status_reads", "+test=status_first_cycle", "+test=status_late_reset", "+test=edge_recon_ahead", "+test=edge_filter_ahead", "+test=edge_fetch_turns"]
 
 # SRAMs, with our own models: the kit's OR writes together or ship no model.
 # The partition's own SRAMs are listed here too.

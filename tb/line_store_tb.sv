@@ -2689,20 +2689,24 @@ module line_store_tb;
   // The east column fetches the oldest row into half 1, reads it back and
   // frees it. Before every fetch after the first its pipe writes half 1
   // again, because a fetch waits for the filter's pending bit of its group.
-  task automatic edge_fetch_row(int east, bit refill);
+  // fetch_tag marks the fetch and read_tag the last read.
+  task automatic edge_fetch_row(int east, bit refill, int fetch_tag = -1, int read_tag = -1);
     item_t item;
-    if (refill) begin
-      for (int g = 0; g < LEFT_GROUPS; g++)
-        issue_to(east, RECON_PORT, recon_item(1, 1, g));
-      wait_idle(east);
-    end
+    if (refill)
+      edge_refill(east);
     item = release_item(1, 0, 0, LEFT_GROUPS);
     item.request.tile_edge = 1;
     item.request.last = 1;
-    issue_to(east, FILTER_PORT, item);
+    issue_to(east, FILTER_PORT, item, fetch_tag);
     for (int g = 0; g < LEFT_GROUPS; g++)
-      issue_to(east, FILTER_PORT, read_item(1, 0, g, 1));
+      issue_to(east, FILTER_PORT, read_item(1, 0, g, 1), g == LEFT_GROUPS - 1 ? read_tag : -1);
     issue_to(east, PRED_PORT, release_item(1, 0, 0, LEFT_GROUPS));
+    wait_idle(east);
+  endtask
+
+  task automatic edge_refill(int east);
+    for (int g = 0; g < LEFT_GROUPS; g++)
+      issue_to(east, RECON_PORT, recon_item(1, 1, g));
     wait_idle(east);
   endtask
 
@@ -2787,6 +2791,76 @@ module line_store_tb;
     wait_idle(1);
     column_running[1] = 0;
     column_running[2] = 0;
+  endtask
+
+  // Column east fetches a complete row of column west with no write waiting,
+  // then the next row while both sides of column west stream tile-edge
+  // writes of two further rows. A fetch waits for at most one write, and a
+  // write takes the store for one cycle, so the second row's fetch and reads
+  // may take at most LEFT_GROUPS cycles longer than the first. The writes
+  // must still be streaming when the last read returns, or the case was not
+  // reached.
+  task automatic edge_fetch_turns(int west);
+    int east = west + 1;
+    int t_fetch[2];
+    int t_read[2];
+    int t_write[2];
+    longint span[2];
+    longint writes_end;
+    column_running[west] = 1;
+    column_running[east] = 1;
+    for (int i = 0; i < 2; i++) begin
+      t_fetch[i] = new_tag();
+      t_read[i] = new_tag();
+      t_write[i] = new_tag();
+    end
+
+    for (int row = 0; row < 2; row++) begin
+      edge_row_release(west, row);
+      edge_row_writes(west, RECON_PORT, row);
+      edge_row_writes(west, FILTER_PORT, row);
+    end
+    wait_idle(west);
+    edge_fetch_row(east, 0, t_fetch[0], t_read[0]);
+    edge_refill(east);
+
+    for (int row = 2; row < 4; row++) begin
+      edge_row_release(west, row);
+      for (int g = 0; g < LEFT_GROUPS; g++) begin
+        bit last = row == 3 && g == LEFT_GROUPS - 1;
+        issue_to(west, RECON_PORT, edge_write_item(RECON_PORT, row % 2, g), last ? t_write[0] : -1);
+        issue_to(west, FILTER_PORT, edge_write_item(FILTER_PORT, row % 2, g), last ? t_write[1] : -1);
+      end
+    end
+    wait_cycles(8);
+    edge_fetch_row(east, 0, t_fetch[1], t_read[1]);
+    wait_idle(west);
+
+    for (int i = 0; i < 2; i++)
+      if (!tag_cycle.exists(t_fetch[i]) || !tag_response.exists(t_read[i]) || !tag_cycle.exists(t_write[i])) begin
+        fail($sformatf("column %0d: a fetch, read or write of the edge-store turns was not seen", east));
+        return;
+      end
+    for (int i = 0; i < 2; i++)
+      span[i] = tag_response[t_read[i]] - tag_cycle[t_fetch[i]] + 1;
+    writes_end = tag_cycle[t_write[0]] > tag_cycle[t_write[1]] ? tag_cycle[t_write[0]] : tag_cycle[t_write[1]];
+    if (span[1] > span[0] + LEFT_GROUPS)
+      fail($sformatf("column %0d: a row's fetch and reads took %0d cycles while column %0d wrote, %0d alone, at most %0d allowed",
+                     east, span[1], west, span[0], span[0] + LEFT_GROUPS));
+    else if (writes_end <= tag_response[t_read[1]])
+      fail($sformatf("edge-store turns not reached: column %0d's writes ended in cycle %0d, before column %0d's last read of cycle %0d",
+                     west, writes_end, east, tag_response[t_read[1]]));
+    else
+      $display("NOTE cycle %0d: column %0d fetched and read a row in %0d cycles while column %0d wrote, %0d alone",
+               tag_response[t_read[1]], east, span[1], west, span[0]);
+    column_running[west] = 0;
+    column_running[east] = 0;
+  endtask
+
+  task automatic test_edge_fetch_turns();
+    rsp_ready_percent = 100;
+    for (int west = 0; west < COLUMNS - 1; west++)
+      edge_fetch_turns(west);
   endtask
 
   // With every response held, each port takes RESPONSE_CREDITS reads, and
@@ -3800,6 +3874,7 @@ module line_store_tb;
       "ordering": test_ordering();
       "edge_recon_ahead": test_edge_recon_ahead();
       "edge_filter_ahead": test_edge_filter_ahead();
+      "edge_fetch_turns": test_edge_fetch_turns();
       "status_presetn": test_status_presetn();
       "status_main_reset": test_status_main_reset();
       "status_reads": test_status_reads();

@@ -85,7 +85,7 @@ Closed:
   status registers across resets and snapshots, the same runs with a
   synchronizer model that misses crossing edges at random, and runs in
   which one side of a column's tile-edge writes is four rows ahead of the
-  other,
+  other or a row's edge fetches meet both sides' streaming writes,
 * both levels laid out to GDS at 265 x 152 um and 1,326 x 164 um, with the
   partition's bank pairs by shared write data and their address drivers by
   the macros, the status blocks by column, the top's clock trunk on its own
