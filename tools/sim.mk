@@ -13,7 +13,7 @@ BENCH_PERIOD := +period_ns=0.943
 # twelve runs and the status and edge-store runs of its second bench
 BENCH_RUNS := workload filter_lag1 filter_lag2 quadrants pictures tile_edges streaming main_reset apb \
 	short_rows ordering backpressure status_presetn status_main_reset status_reads status_first_cycle \
-	status_late_reset edge_recon_ahead edge_filter_ahead
+	status_late_reset edge_recon_ahead edge_filter_ahead edge_fetch_turns
 BENCH_ARGS.workload := +test=workload
 BENCH_ARGS.filter_lag1 := +test=filter_lag +lag=1
 BENCH_ARGS.filter_lag2 := +test=filter_lag +lag=2
@@ -33,6 +33,7 @@ BENCH_ARGS.status_first_cycle := +test=status_first_cycle
 BENCH_ARGS.status_late_reset := +test=status_late_reset
 BENCH_ARGS.edge_recon_ahead := +test=edge_recon_ahead
 BENCH_ARGS.edge_filter_ahead := +test=edge_filter_ahead
+BENCH_ARGS.edge_fetch_turns := +test=edge_fetch_turns
 
 # A run passes when the last line of its own is BENCH PASS and no line
 # reports a failure, an error or a failed assertion. The simulators' own
